@@ -1,0 +1,462 @@
+Vector load-store unit: interface specification
+==============================================
+
+The block sits between vector issue (north), the vector register file
+(south), the L2 link (east) and the scalar pipe (west) of one RV64 core. All
+ports are synchronous to ``clk`` and sampled on its rising edge. A transfer
+on a valid/ready pair happens at the edge where both are high. In this
+document, "cycle n" is the clock period that ends with edge n, and an input
+"in cycle n" is sampled at edge n.
+
+Physical addresses are 40 bits. A line is 64 aligned bytes, so a line address
+is the upper 34 bits of a byte address. Sequence numbers are 7 bits and wrap.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 6 66
+
+   * - Port
+     - Width
+     - Dir
+     - Meaning
+   * - ``clk``
+     - 1
+     - in
+     - Core clock, 800 MHz in function, 100 MHz in scan shift
+   * - ``rst_n``
+     - 1
+     - in
+     - Synchronous reset, active low
+   * - ``scan_en``
+     - 1
+     - in
+     - Scan shift enable, 0 in function
+   * - ``scan_in``
+     - 16
+     - in
+     - Scan chain inputs
+   * - ``scan_out``
+     - 16
+     - out
+     - Scan chain outputs
+   * - ``vi_cmd_valid``, ``vi_cmd_ready``
+     - 1, 1
+     - in, out
+     - Command handshake from vector issue
+   * - ``vi_cmd_kind``
+     - 2
+     - in
+     - 0 load, 1 store, 2 configuration packet (3 is never sent)
+   * - ``vi_cmd_strided``
+     - 1
+     - in
+     - 0 unit stride, 1 strided
+   * - ``vi_cmd_seq``
+     - 7
+     - in
+     - Sequence number of the op or packet
+   * - ``vi_cmd_base``
+     - 40
+     - in
+     - Base byte address; a packet carries its payload in bits 31:0
+   * - ``vi_cmd_stride``
+     - 40
+     - in
+     - Byte stride, two's complement, used when ``vi_cmd_strided`` is 1
+   * - ``vi_cmd_vl``
+     - 10
+     - in
+     - Vector length in elements, 0 to 512
+   * - ``vi_cmd_vstart``
+     - 9
+     - in
+     - First element to access
+   * - ``vi_cmd_eew``
+     - 2
+     - in
+     - Element width: 0 is 8 bits, 1 is 16, 2 is 32, 3 is 64
+   * - ``vi_cmd_nf``
+     - 3
+     - in
+     - Fields per segment minus one (0 for an op without segments)
+   * - ``vi_cmd_vreg``
+     - 5
+     - in
+     - First vector register of the destination or source
+   * - ``vi_done_valid``, ``vi_done_seq``
+     - 1, 7
+     - out
+     - One pulse for every op and packet when it completes
+   * - ``sc_ready``
+     - 1
+     - out
+     - The scalar ordering port accepts checks and mirror updates
+   * - ``sc_chk_valid``
+     - 1
+     - in
+     - A scalar access to check
+   * - ``sc_chk_addr``
+     - 40
+     - in
+     - Byte address of the access, naturally aligned
+   * - ``sc_chk_size``
+     - 2
+     - in
+     - Access size: 0 is 1 byte, 1 is 2, 2 is 4, 3 is 8
+   * - ``sc_chk_store``
+     - 1
+     - in
+     - 1 for a store, 0 for a load
+   * - ``sc_chk_vseq``
+     - 7
+     - in
+     - Sequence number that the next vector op or packet after the access will get
+   * - ``sc_vrd_valid``, ``sc_vrd_stall``
+     - 1, 1
+     - out
+     - Verdict, three cycles after the check
+   * - ``sc_sb_alloc_valid``
+     - 1
+     - in
+     - A store enters scalar store buffer entry ``sc_sb_alloc_idx``
+   * - ``sc_sb_alloc_idx``
+     - 3
+     - in
+     - Store buffer entry
+   * - ``sc_sb_alloc_addr``
+     - 40
+     - in
+     - Byte address of the doubleword that holds the store (bits 2:0 are ignored)
+   * - ``sc_sb_alloc_data``
+     - 64
+     - in
+     - Store data, placed in its bytes of the doubleword
+   * - ``sc_sb_alloc_be``
+     - 8
+     - in
+     - Byte enables within the doubleword
+   * - ``sc_sb_alloc_vseq``
+     - 7
+     - in
+     - ``vseq`` of the store
+   * - ``sc_sb_free_valid``, ``sc_sb_free_idx``
+     - 1, 3
+     - in
+     - Store buffer entry freed
+   * - ``rf_wr_valid``, ``rf_wr_ready``
+     - 1, 1
+     - out, in
+     - Register file write handshake
+   * - ``rf_wr_vreg``, ``rf_wr_half``
+     - 5, 1
+     - out
+     - Register and half (0 is bytes 31:0, 1 is bytes 63:32)
+   * - ``rf_wr_data``, ``rf_wr_be``
+     - 256, 32
+     - out
+     - Write data and byte enables
+   * - ``rf_rd_valid``, ``rf_rd_ready``
+     - 1, 1
+     - out, in
+     - Register file read request handshake
+   * - ``rf_rd_vreg``, ``rf_rd_half``
+     - 5, 1
+     - out
+     - Register and half to read
+   * - ``rf_rsp_valid``
+     - 1
+     - in
+     - Read response, in request order, never refused
+   * - ``rf_rsp_data``, ``rf_rsp_be``
+     - 256, 32
+     - in
+     - Read data, and the bytes of active unmasked elements
+   * - ``l2_req_valid``, ``l2_req_ready``
+     - 1, 1
+     - out, in
+     - L2 request handshake
+   * - ``l2_req_write``
+     - 1
+     - out
+     - 1 for a line write, 0 for a line read
+   * - ``l2_req_addr``
+     - 34
+     - out
+     - Line address
+   * - ``l2_req_tag``
+     - 8
+     - out
+     - ``{write, slot}``, returned with the response
+   * - ``l2_req_data``, ``l2_req_be``
+     - 512, 64
+     - out
+     - Write data and byte enables (zero on reads)
+   * - ``l2_rsp_valid``, ``l2_rsp_ready``
+     - 1, 1
+     - in, out
+     - L2 response handshake
+   * - ``l2_rsp_tag``, ``l2_rsp_write``
+     - 8, 1
+     - in
+     - Tag of the request, and 1 for a write acknowledgement
+   * - ``l2_rsp_data``
+     - 512
+     - in
+     - Line data of a read
+   * - ``l2_idle``
+     - 1
+     - in
+     - The L2 owes this port no response
+
+Byte k of a 512-bit line or of ``l2_req_data`` is bits 8k+7:8k and lies at
+line offset k. Byte k of ``rf_wr_data`` and ``rf_rsp_data`` is byte 32h+k of
+the register, where h is the half.
+
+Vector ops
+----------
+
+An op accesses elements ``vstart`` to ``vl - 1`` and fields 0 to ``nf``. Let
+``size`` be the element size in bytes (1 << ``eew``) and ``fields`` be
+``nf + 1``. Field f of element i lies at
+
+* ``base + (i * fields + f) * size`` for a unit-stride op, and
+* ``base + i * stride + f * size`` for a strided op,
+
+with the address taken modulo 2^40. Vector issue sends only addresses aligned
+to ``size``, and segment ops whose fields do not overlap.
+
+In the register file, field f uses a register group that starts at register
+``vreg + f * G``. G is 1 when ``nf`` is 0, and otherwise the smallest of 1, 2,
+4 and 8 that holds ``vl * size`` bytes. Element i of a field lies at byte
+``i * size`` of its group, which is register ``i * size / 64`` of the group at
+byte ``i * size mod 64``. Vector issue keeps ``fields * G`` at or below 8 and
+the groups within registers 0 to 31.
+
+An op with ``vl`` of 0, or with ``vstart`` at or above ``vl``, touches no
+memory and no register and completes with ``vi_done``.
+
+Masks are applied outside the block. A load writes every active element, and
+vector issue merges under v0 itself. A store writes exactly the bytes of its
+active elements that ``rf_rsp_be`` marks. A line that the op touches is
+written even if none of its bytes are marked, with an empty ``l2_req_be``.
+
+Configuration packets
+---------------------
+
+A packet (``vi_cmd_kind`` 2) carries a 32-bit payload in ``vi_cmd_base[31:0]``
+and its own sequence number. It touches no memory and completes with
+``vi_done``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Reset
+     - Meaning
+   * - 6:0
+     - L2 request limit
+     - 0
+     - Most line requests outstanding on the L2 link at once; 0 means 128
+   * - 31:7
+     - reserved
+     - 0
+     - Ignored
+
+The limit changes once every line request of every older op has been
+accepted by the L2. Line requests of younger ops obey the new limit. A packet
+never throttles an older op.
+
+Command port
+------------
+
+A command is taken at every edge where ``vi_cmd_valid`` and ``vi_cmd_ready``
+are both high. ``vi_cmd_ready`` is driven from a register and never depends on
+``vi_cmd_valid`` in the same cycle. The queue holds four commands.
+
+Vector issue gives sequence numbers in program order, one after the other,
+each one more than the last modulo 128, to ops and packets alike. It keeps at
+most 63 ops and packets sent and not yet completed.
+
+Completion
+----------
+
+``vi_done_valid`` is high for one cycle for every op and packet, with its
+sequence number in ``vi_done_seq``. There is no ready. The order of
+completions between ops is free. An op completes:
+
+* a load, once its last register write has been accepted on ``rf_wr``,
+* a store, once every line write of the op has been acknowledged by the L2,
+* an op with no active element, or a packet, once the line generator reaches
+  it.
+
+Register file port
+------------------
+
+Load data leaves on ``rf_wr`` in element order within an op, and ops in
+program order. A unit-stride op without segments writes whole halves, 32
+bytes a cycle, with ``rf_wr_be`` set on the bytes of active elements. Any
+other load writes one field of one element a cycle, with ``rf_wr_be`` set on
+that element's bytes only. No write has an empty ``rf_wr_be``. The outputs
+hold while ``rf_wr_valid`` is high and ``rf_wr_ready`` is low.
+
+Store data is read by ``rf_rd`` requests in program order. A request names
+a half that holds active elements of the op. A unit-stride store without
+segments reads each such half once, and any other store reads a half once
+for each element field that it takes from it. The register file
+answers each accepted request with one ``rf_rsp_valid`` cycle, in request
+order, at least one cycle after the request and at any later time. The block
+never has more requests outstanding than it can hold responses for, so
+``rf_rsp_valid`` is always taken.
+
+L2 link
+-------
+
+Each request is one line. Reads return ``l2_rsp_data`` with ``l2_rsp_write``
+0. Writes carry the line and ``l2_req_be``, and are answered by an
+acknowledgement with ``l2_rsp_write`` 1. The response carries the request's
+tag. Responses may come in any order, but the L2 performs requests to one
+line in the order it accepted them.
+
+Line requests leave in program order of their ops, and within an op in
+element order, so a younger op always sees an older op's writes. The number
+of requests accepted and not yet answered never exceeds the L2 request limit.
+
+Tags are ``{write, slot}`` with a 7-bit line slot. A tag is not reused until
+its response has been taken. The outputs hold while ``l2_req_valid`` is high
+and ``l2_req_ready`` is low, and ``l2_rsp_ready`` is driven from a register.
+
+Scalar ordering port
+--------------------
+
+A check is taken in every cycle where ``sc_chk_valid`` and ``sc_ready`` are
+both high. Its verdict appears three cycles later: a check in cycle n gets
+``sc_vrd_valid`` high in cycle n + 3, with ``sc_vrd_stall`` 1 if the access
+must wait. The scalar pipe presents a stalled access again later, as a new
+check. ``sc_vrd_stall`` is 0 whenever ``sc_vrd_valid`` is 0. One check can be
+taken every cycle.
+
+The verdict is a stall if, at the compare in cycle n + 2, any of these holds:
+
+* an op or packet older than the access has not reached the range table
+  (``sc_chk_vseq`` is ahead of the next sequence number that the table
+  expects),
+* an older vector store that overlaps the access is in flight,
+* the access is a store, and an older vector load that overlaps it is in
+  flight.
+
+An op is older than the access when its sequence number comes before
+``sc_chk_vseq``. Overlap is judged on 64-byte lines: the access overlaps an
+op when its line lies between the first and the last line of the op's
+extent. The extent covers every byte from field 0 of element 0 to the last
+field of element ``vl - 1``, masks and ``vstart`` ignored. With a negative
+stride it runs from the last element to element 0, and an extent that leaves
+the 40-bit space covers all of it.
+
+A vector op is in flight from the cycle it enters the range table until its
+last line request has been accepted by the L2 and its last fill (load) or
+acknowledgement (store) has been taken. The internal latencies are not part
+of this specification. A testbench can rely on these bounds for a check in
+cycle n:
+
+* it stalls if an older op that conflicts with it takes its last L2
+  response in cycle n + 2 or later,
+* it stalls if an older op or packet has not been taken on the command port
+  by cycle n,
+* it does not stall if every older op and packet has completed by cycle n - 1,
+* it does not stall if every older op and packet was taken on the command
+  port by cycle n - 8 with at most three ops and packets outstanding, and no
+  older op that conflicts with it took its last L2 response later than cycle
+  n - 6.
+
+A scalar load never waits for an older vector load, and a vector op never
+waits for an older scalar load.
+
+Store buffer mirror
+-------------------
+
+The mirror copies the scalar store buffer's eight entries. An entry is
+written in every cycle where ``sc_sb_alloc_valid`` and ``sc_ready`` are both
+high, and emptied where ``sc_sb_free_valid`` and ``sc_ready`` are both high.
+The scalar side allocates an entry only when it is free, frees it only once
+its store is visible to any later L2 read, and sends every store to the
+mirror before it sends a younger vector op on the command port. An
+allocation and a free of the same entry never come in the same cycle.
+
+A vector load that reads a line which holds bytes of an older store still in
+the mirror returns that store's bytes. Where several such stores write one
+byte, the youngest wins. A vector store whose line write would overlap an
+older store still in the mirror holds that write until the entry is freed.
+A store is older than a vector op when its ``vseq`` is at or before the op's
+sequence number.
+
+Reset
+-----
+
+``rst_n`` is registered and passed through a second register inside the
+block, so it acts two edges late. All block state is cleared by the reset,
+and the block comes out of it empty, with the L2 request limit at 128.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Effect at the ports
+   * - ``rst_n`` low in cycle k
+     - From cycle k + 1, ``vi_cmd_ready``, ``sc_ready``, ``sc_vrd_valid``,
+       ``vi_done_valid``, ``rf_wr_valid``, ``rf_rd_valid``, ``l2_req_valid``
+       and ``l2_rsp_ready`` are low. A transfer at edge k is lost.
+   * - ``rst_n`` high in cycle m, after low
+     - These outputs stay low in cycle m + 1 and may rise from cycle m + 2.
+       The first transfer on any port can happen at edge m + 2.
+   * - ``sc_vrd_valid`` after reset
+     - Checks taken before the reset get no verdict.
+   * - ``l2_req_valid`` after reset
+     - No request leaves before ``l2_idle`` has been high in some cycle after
+       the reset. Until then every L2 response is taken and dropped.
+
+The scalar pipe, its store buffer and the vector unit share this reset and
+drop whatever they had outstanding with the block. The L2 does not share it,
+and may answer requests made before the reset afterwards. Those responses
+are taken and dropped, so they never fill a slot reused after the reset.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Requests
+     - Outcome
+   * - Vector store, then overlapping scalar load or store
+     - The scalar access stalls until the store's last acknowledgement
+   * - Vector load, then overlapping scalar store
+     - The scalar store stalls until the load's last fill
+   * - Vector load, then scalar load; scalar load, then vector op
+     - Free
+   * - Scalar store in the mirror, then vector load of its line
+     - The load returns the store's bytes
+   * - Scalar store in the mirror, then vector store of its bytes
+     - The vector line write waits until the entry is freed
+   * - Vector op, then vector op on the same bytes
+     - Line requests leave in program order, so the younger op sees the
+       older one's data
+   * - One store op writing the same byte twice (stride 0, or overlapping
+       segments)
+     - The later element in element order wins
+   * - Op or packet not yet in the range table, then scalar access with a
+       later ``vseq``
+     - The scalar access stalls
+   * - Packet between ops
+     - The limit applies to the ops after it, never to the ops before it
+   * - Check and allocation of the same store in one cycle
+     - Independent; the mirror does not take part in checks
+   * - Mirror free and vector load of the same line in one cycle
+     - Either outcome: the load returns the store's bytes or the L2's copy,
+       which holds them
+   * - L2 response before ``l2_idle`` after reset
+     - Taken and dropped
