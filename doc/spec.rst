@@ -1,0 +1,714 @@
+Vector load-store unit: specification
+=====================================
+
+The vector load-store unit (``vlsu``) moves data between memory and the
+vector register file of one in-order RV64 core with a 512-bit RVV 1.0 vector
+unit. Vector issue hands it decoded unit-stride, strided and segment loads and
+stores. The block cuts each op into 64-byte line requests on a 512-bit link to
+the L2, holds the lines in a load and a store line buffer, and moves bytes
+between lines and register halves through byte-granular align crossbars.
+
+The vector memory pipe runs decoupled behind the scalar pipe, and a scalar
+access can reach memory before an older vector access to the same bytes. The
+block therefore also keeps the scalar and vector accesses of the hart in
+program order where they overlap. It keeps a range table of the vector ops in
+flight, which every scalar access is checked against, and a mirror of the
+scalar store buffer, which every vector line request is checked against.
+
+The block is built in the ASAP7 kit for 800 MHz (1.25 ns) at the slow corner
+(SS, 0.63 V, 100 C). It is planned at about 50,000 standard cells and 16 SRAM
+macros and is signed off flat as one level. There is one block per core and
+eight per chip.
+
+Units and pipeline
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Unit
+     - Module
+     - Function
+   * - Command queue
+     - ``vlsu_cmd_queue``
+     - Holds four commands from vector issue
+   * - Extent
+     - ``vlsu_extent``
+     - Computes each op's byte extent in two stages, writes it into the range
+       table and keeps the next-extent pointer
+   * - Line generator
+     - ``vlsu_line_gen``
+     - Walks the ops in program order, cuts them into line requests,
+       allocates line slots, schedules element transfers and applies
+       configuration packets
+   * - Ordering
+     - ``vlsu_order``
+     - Holds the range table, runs the scalar check pipeline and drives the
+       verdict
+   * - Mirror
+     - ``vlsu_mirror``
+     - Holds the store buffer mirror, compares leaving line requests with it
+       and keeps the forwarding records
+   * - L2 interface
+     - ``vlsu_l2_if``
+     - Request register and skid buffer, tags, response routing and
+       acknowledgement counts
+   * - Line buffers
+     - ``vlsu_line_buf`` (two instances)
+     - Eight banks each, fill and forwarding writes, slot state and the store
+       byte masks
+   * - Load align
+     - ``vlsu_load_align``
+     - Two-stage crossbar from up to two lines to 32 register bytes
+   * - Store align
+     - ``vlsu_store_align``
+     - Two-stage crossbar from 32 register bytes into a line, with byte
+       enables
+   * - Register file interface
+     - ``vlsu_rf_if``
+     - Write register and skid buffer, read requests, response register and
+       load completion
+   * - Wrappers
+     - ``vlsu_sram_128x64``, ``vlsu_clock_gate``
+     - The SRAM macro and the ICG cell
+
+A load takes this path. It enters the command queue, and the extent unit
+writes its byte extent into the range table. The line generator then takes the
+op in program order, allocates a load line slot for each line the op touches
+and sends one read request per line through the L2 interface. The L2 returns
+each line with its slot's tag, and the fill is written into the load line
+buffer, followed by any forwarding records for that slot. Once the line is
+ready, the load crossbar picks the bytes of each register half and the
+register file interface writes them to the register file. The op completes
+after its last register write has been accepted.
+
+A store follows the same path as far as the line generator, which allocates
+store line slots and requests the op's register halves on the register file
+read port. The store crossbar places the returned bytes at their line offsets
+in the store line buffer, with byte enables. As soon as a line is complete its
+write leaves for the L2, and the op completes once every line write has been
+acknowledged.
+
+Line slots and banks
+~~~~~~~~~~~~~~~~~~~~
+
+Each line buffer has 128 line slots, one per row of its eight banks. Word w of
+the line in slot s (bytes 8w to 8w + 7) sits in bank w at row s. A request on
+the L2 link is tagged with its slot as ``{store, slot}``, and a response
+finds its buffer and row from the tag alone.
+
+Any 32 consecutive bytes, even where they cross into the next line, cover at
+most five consecutive words. Five consecutive word numbers fall in five
+different banks, and each bank is read at its own row. One read cycle is
+therefore always enough. For example, bytes 60 to 91 of a stream whose first
+two lines sit in slots 3 and 4 are word 7 of slot 3 (bank 7, row 3) and words
+0 to 3 of slot 4 (banks 0 to 3, row 4).
+
+Crossbars
+~~~~~~~~~
+
+The load crossbar takes the bank words read in one cycle, from at most two
+lines, and places the wanted 32 bytes at their positions in one register half.
+The store crossbar does the reverse. It takes the 32 bytes of one register
+half and places them at their line offsets, with an enable for each byte
+written. Every output byte can come from any bank, which is why the crossbars
+are placed in the channels between the bank columns. Each crossbar is split
+over two register stages to fit the cycle. How the select logic is divided
+between the stages is part of the unit contract.
+
+Store byte masks
+~~~~~~~~~~~~~~~~
+
+A store slot collects its line over several cycles, and its line write needs
+the byte enables of everything written. A slot whose line is written in full
+needs only a full-line flag. A slot with a partial line takes one of 16 pooled
+64-bit masks while it holds data, and that mask becomes the line write's
+``l2_req_be``. A store that needs a mask when none is free waits for one,
+which costs throughput only.
+
+A mask for every slot would be 128 x 64 = 8,192 flops. As scan flops of
+0.36 um2 that is about 2,990 um2, 40% of the 7,500 um2 cell estimate, before
+its 128-to-1 read mux. The pool is 16 x 64 = 1,024 flops and 128 full-line
+flags, about 420 um2, with a 16-to-1 mux.
+
+Element scheduling and throughput
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The line generator schedules the data transfers as well as the line requests.
+A unit-stride op without segments moves 32 bytes a cycle, which is one
+register half, and fills a 64-byte register every two cycles. Back-to-back
+ops leave no bubble between them. Strided and segment ops move one element a
+cycle (one field of a segment), written with byte enables. A ``vlse32`` with
+``vl`` of 16, for example, takes 16 transfer cycles whatever its stride. A
+store's register reads start when the line generator reaches the store, and
+each line's write leaves as soon as the line is complete.
+
+For unit-stride loads the range table sets the throughput. A load keeps its
+entry from the extent write until its last fill, which is about the L2 round
+trip plus five cycles of the block's own pipeline. The workload's L2 model
+answers 16 cycles after it accepts a request, and a one-register load then
+holds its entry for about 21 cycles. To start one such load every two cycles,
+21 / 2 loads must be in flight at once. This gives the bound
+
+``RANGE_ENTRIES`` >= (16 + 5) / 2 = 10.5, that is at least 11 entries.
+
+With fewer entries the stream slows to about 21 / ``RANGE_ENTRIES`` cycles per
+register (2.1 at 10 entries, 2.6 at 8). A misaligned one-register load holds
+its entry one cycle longer for its second line, and 22 / 2 = 11 still fits. An
+eight-register group holds its entry for about 37 cycles while it fills eight
+registers, and needs only three entries. The planned 12 entries leave one
+entry of margin over the one-register case.
+
+The workload run measures the figure from the first to the last register
+write of back-to-back unit-stride load streams, in one-register and
+eight-register groups, aligned and misaligned. It divides the cycles by the
+number of registers written less one and reports
+``FIGURE load_cycles_per_register N``. The specification's limit is 2.0
+cycles per register.
+
+Ordering
+--------
+
+The ordering rules between scalar and vector accesses of the hart are these.
+An outcome marked free means that neither access waits for the other.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 28 44
+
+   * - Earlier in program order
+     - Later in program order
+     - Outcome
+   * - Vector store
+     - Overlapping scalar load or store
+     - The scalar access stalls until every line write of the vector store has
+       been acknowledged
+   * - Vector load
+     - Overlapping scalar store
+     - The scalar store stalls until every line of the vector load has been
+       filled
+   * - Scalar store still in the mirror
+     - Vector load of the same line
+     - The load takes the store's bytes through a forwarding record
+   * - Scalar store still in the mirror
+     - Vector store to overlapping bytes
+     - The vector line write waits until the mirror entry is freed
+   * - Any vector op
+     - Any vector op
+     - Line requests leave in program order, and the L2 link keeps that order
+   * - Vector op or packet not yet in the range table
+     - Scalar access with a later ``vseq``
+     - The scalar access stalls
+   * - Vector load
+     - Scalar load
+     - Free
+   * - Scalar load
+     - Vector load or store
+     - Free
+
+Range table
+~~~~~~~~~~~
+
+The range table holds ``RANGE_ENTRIES`` entries (8 to 16 allowed, 12 planned,
+and never below the 11 derived above). An entry holds the op's sequence
+number, its kind, the first and last line of its byte extent and an in-flight
+flag, about 80 flops in all. An op takes its entry at the extent write and
+keeps it until its last fill (load) or last acknowledgement (store).
+
+The in-flight flag is set at the extent write. It is cleared only once the
+op's last line request has left and no fill or acknowledgement is outstanding,
+so an op whose lines have not all left always counts. An op with ``vl`` of
+zero or with ``vstart`` at or above ``vl``, and every configuration packet,
+takes its sequence number and completes without a table entry.
+
+The extent covers every byte that the op can touch, with masks ignored. It is
+computed from the full-width product of ``vl - 1`` and the stride (10 by 40
+bits). A negative stride takes the extent from the last element, and an extent
+that wraps past the 40-bit address space covers all of it. For example, a
+stride of 2^38 with ``vl`` of 5 reaches 2^40 beyond the base. A product cut to
+40 bits would give 0 and a one-element extent, while the full-width product
+shows the wrap and the op covers the whole space.
+
+Scalar check pipeline
+~~~~~~~~~~~~~~~~~~~~~
+
+Every scalar load and store is checked against the table in a fixed
+three-cycle pipeline. A check presented in cycle n gets its verdict in cycle
+n + 3, as the interface specification states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - Stage
+     - Place
+     - Work
+   * - C0
+     - West edge
+     - The access is registered at the pins
+   * - C1
+     - Beside each entry group of the table
+     - Copies of the address are registered next to the comparators they
+       feed
+   * - C2
+     - Table to west edge
+     - Every entry is compared with the access, the results are reduced to a
+       verdict, and the verdict register at the west edge captures it
+   * - C3
+     - West edge
+     - The verdict register drives ``sc_vrd_valid`` and ``sc_vrd_stall``
+
+C1 exists because one address register at the west edge cannot reach every
+comparator in the cycle of the compare, while the table's writes come from the
+extent unit in the north. C2 carries the compare and the reduction in one
+cycle and keeps at least 100 ps of slack in the base revision for the wider
+compare of ECO one.
+
+An entry counts against the access if it is valid, in flight and older than
+the access, and if it overlaps it with a kind that the rules above stall on.
+The access overlaps an entry when the access's line lies between the entry's
+first and last line.
+
+Ages are compared as distances behind the next-extent pointer P, which is the
+sequence number that the next op or packet through the extent stage will
+take. The distance of a sequence number x is (P - x) mod 128, and an entry is
+older than the access when its distance is greater than that of
+``sc_chk_vseq``. With P at 3 after a wrap, for example, an entry with
+sequence number 126 (distance 5) is older than an access with ``vseq`` 1
+(distance 2), although 126 is the larger number. The core keeps at most 63 ops
+and packets outstanding. Every live number then lies within half of the 7-bit
+space, and no comparison is ambiguous.
+
+The access also stalls when ``sc_chk_vseq`` is ahead of P, that is when
+(``sc_chk_vseq`` - P) mod 128 lies between 1 and 63. An older op or packet
+has then not reached the table yet. A stall is only a verdict, and the scalar
+pipe presents the access again.
+
+Store buffer mirror
+~~~~~~~~~~~~~~~~~~~
+
+The mirror holds a copy of each of the scalar store buffer's eight entries:
+address, data, byte enables and ``vseq``. An 8 x 8 matrix records the
+allocation order of the entries, and each entry has an older flag. The flag is
+set when the line generator reaches the entry's ``vseq``, that is when the
+first vector op after the store in program order is walked, and it stays set.
+A mirror entry can therefore outlive any number of vector ops without a
+sequence number compare.
+
+Each load line request is compared with the mirror as it leaves for the L2.
+Hits from older entries are merged per 64-bit word, with the youngest store
+winning each byte, into one forwarding record per word (line slot, word, data
+and byte enables). The request waits until as many records are free as words
+it hits. One line can hit all eight words, and the block needs at least eight
+records for that reason. When the fill returns, the line is written with the
+L2 data, each record for that slot is then written into its bank with its byte
+mask, and only then is the line ready. Because the records are copies, the
+scalar side may free and reuse a mirror entry at any time.
+
+A store line write is compared in the same way, and it waits while an older
+mirror entry overlaps its bytes. Because the core frees an entry only once its
+store is visible to any later L2 read, the vector store's write then lands
+after the scalar store's.
+
+Configuration register
+~~~~~~~~~~~~~~~~~~~~~~
+
+Configuration packets carry a 32-bit payload in band on the command port. The
+base revision has one field.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - Bits
+     - Field
+     - Function
+   * - 6:0
+     - L2 request limit
+     - Most line requests outstanding on the L2 link at once, with 0 meaning
+       128
+   * - 31:7
+     - Reserved
+     - No function in the base revision
+
+A packet changes the limit when it reaches the line generator, after every
+older line request has left, and it never throttles an older op. Bits that
+change ordering take effect at the extent stage, where the packet's sequence
+number advances the pointer, and the previous value is kept for accesses older
+than the packet. The base revision has no such bit. The reset value and the
+packet's port-level behaviour are given in the interface specification.
+
+Memories
+--------
+
+Each line buffer is eight ``fakeregfile_128x64`` macros, 16 in all. The macro
+is a 1R1W memory of 128 words of 64 bits with a bit write mask. It measures
+8.36 by 33.6 um, has its signal pins on one long edge on M4, and obstructs M1
+to M4 over its whole area.
+
+The wrapper ``vlsu_sram_128x64`` expands the byte enables into the bit mask
+and ties both macro clocks to ``clk``. The kit's simulation model of the macro
+has a single address and no write mask, unlike its layout and timing views,
+so the project writes its own model with the pins of those views. The kit's
+timing view is characterized at the typical corner only. Sign-off therefore
+derates the macro paths by 10%, and every figure that rests on a macro path is
+an estimate, not a slow-corner measurement. For power and IR drop each macro
+is taken as 1.5 mW.
+
+The read path from a macro into the register in its channel is 218 ps at
+typical and 240 ps derated. Against the 1.25 ns period less 35 ps of setup
+uncertainty, this leaves 975 ps for the wire, the register's setup and OCV. We
+keep the path this short so that the estimate cannot decide timing. The path
+would still close if the macro were four times slower than its typical figure
+(872 ps, leaving 343 ps). The macro's inputs want about 50 ps of hold at the
+fast corner, which a short path from a nearby register does not meet. The
+floorplan leaves room for a hold buffer beside each input pin.
+
+Clock, reset and test
+---------------------
+
+The block has one clock, ``clk``, and one clock tree that feeds the registers
+and the macros. The two modes are function (1.25 ns) and scan shift (10 ns,
+``scan_en`` at 1).
+
+The macro clock pins load the tree with 50 fF per macro (both pins), 800 fF
+over the block. On a shared leaf buffer that load would push the leaf's slew
+past its limit. The macro clock pins are therefore taken off the tree before
+it is built and driven afterwards by leaf buffers of their own, balanced to
+the register leaves. No port register sits on those leaves, which keeps the
+macro load away from the clock of the port registers.
+
+Every register group with an enable sits behind a clock gate
+(``vlsu_clock_gate``). These are the table and mirror entries, the forwarding
+records, the queue entries, the L2 and register file data registers and the
+crossbar stages. ``scan_en`` drives the test pin of every ICG, and every gated
+register is clocked during shift.
+
+``rst_n`` is active low and synchronous, and it is timed as an input. It is
+registered at the north edge and fanned out through one more registered
+stage. Every handshake output (``vi_cmd_ready``, ``sc_ready``,
+``sc_vrd_valid``, ``vi_done_valid``, ``rf_wr_valid``, ``rf_rd_valid``,
+``l2_req_valid`` and ``l2_rsp_ready``) is cleared by the first stage and
+raised only after the last stage has released, so no port accepts a transfer
+while the logic behind it is in reset. The interface specification gives the
+latencies in cycles. After reset every table, queue and slot is empty. The
+scalar pipe, its store buffer and the vector unit share this reset, and the L2
+does not. Before it sends its first request, the block accepts and discards
+L2 responses until ``l2_idle`` is high. A response to a request made before
+the reset can then never fill a slot reused after it.
+
+Every flop is a scan flop (``SDFH``). Its output is inverted, and each chain
+inverts once per flop. The flops are stitched by placement into 16
+chains of nearly equal length, about 625 flops each for the planned 10,000
+flops, which takes 6.25 us to shift in at 100 MHz. In shift mode the
+ICGs pass the clock through their test pin, and the timer used by the flow
+does not carry a clock through that path. The flow therefore repairs shift
+hold in a session of its own, with ``scan_en`` held at 1 on the flops' scan
+enables only and the gates left to pass the clock as in function. Sign-off
+checks setup and hold in shift mode as it does in function.
+
+The block is one level, so there is no hierarchy to time flat across, and the
+whole IR drop limit belongs to this level.
+
+Floorplan
+---------
+
+No figure in this section has been measured. Every size, budget and margin
+below is planned, derived from the estimates given here, and the first
+synthesis and the first placement will replace them.
+
+Sizes
+~~~~~
+
+We plan about 10,000 flops among the 50,000 cells, most of them in the 512-bit
+and 256-bit data registers, their skid buffers and the crossbar stages. At
+0.29 um2 for a ``DFFHQNx1`` that is about 2,900 um2, and the other 40,000
+cells at an average of 0.115 um2 add about 4,600 um2, for about 7,500 um2
+after synthesis. Scan replaces each flop with an ``SDFHx1`` of 0.36 um2, which
+adds about 730 um2, and we allow about 800 um2 for the clock tree, the clock
+gates, hold buffers and repair. That gives about 9,000 um2 of cells. The 16
+macros take 16 x 8.36 x 33.6 = 4,494 um2.
+
+At 46% utilization the core needs (9,000 + 4,494) / 0.46 = 29,300 um2. The
+low utilization is on purpose and leaves room for the crossbar wiring. A
+rectangle of that area at 1.2 to 1, taller than wide, is 156 um wide and
+188 um tall. We take 155 by 187 um (28,985 um2, 46.6%) to let the regions
+below fall on the widths of the macro columns and channels. Outside the
+macros the rows are 9,000 / 24,491 = 37% full. The outline is set from the
+first synthesis and frozen at RTL freeze, and the positions below scale with
+it.
+
+Regions
+~~~~~~~
+
+Positions are from the south-west corner of the die.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 23 14 10 38
+
+   * - Region
+     - x (um)
+     - y (um)
+     - Area (um2)
+     - Contents
+   * - Store banks
+     - 0 to 8.4 and 40.4 to 48.8
+     - 0 to 134.4
+     - 2,258
+     - Two columns of four banks, pins facing the store channel
+   * - Store channel
+     - 8.4 to 40.4
+     - 0 to 134.4
+     - 4,301
+     - Store crossbar, register file read registers at the south end
+   * - Buffer control
+     - 48.8 to 66.8
+     - 0 to 134.4
+     - 2,419
+     - Slot state, store mask pool, write data muxes
+   * - Load banks
+     - 66.8 to 75.2 and 107.2 to 115.6
+     - 0 to 134.4
+     - 2,258
+     - Two columns of four banks, pins facing the load channel
+   * - Load channel
+     - 75.2 to 107.2
+     - 0 to 134.4
+     - 4,301
+     - Load crossbar, register file write registers at the south end
+   * - L2
+     - 115.6 to 155
+     - 0 to 134.4
+     - 5,295
+     - Request and response registers, skid buffers, tags, acknowledgement
+       counts
+   * - Ordering
+     - 0 to 55
+     - 134.4 to 187
+     - 2,893
+     - Scalar registers on the west edge, range table, mirror, records,
+       verdict
+   * - Control
+     - 55 to 155
+     - 134.4 to 187
+     - 5,260
+     - Command queue under the ``vi_`` pins, extent, line generator, L2
+       request address
+
+The widths of the lower band add up to the die width. Four columns of 8.4 um,
+two channels of 32 um, 18 um of buffer control and 39.4 um of L2 give
+33.6 + 64 + 18 + 39.4 = 155 um. The upper band is 55 + 100 = 155 um. A column
+of four abutted macros is 4 x 33.6 = 134.4 um tall, which leaves
+187 - 134.4 = 52.6 um for the ordering and control band. The region areas add
+up to the 28,985 um2 of the die.
+
+Columns and channels
+~~~~~~~~~~~~~~~~~~~~
+
+Each column is four banks abutted, flush with the core edge or with a channel.
+Rows shorter than 14 um beside a macro get no tap cells, and the layout has
+none. The narrowest strip between macros is the 18 um of buffer control, and a
+keep-out around the macros can be at most 2 um there. The outer columns are
+mirrored so that every column's pin edge faces its channel, and the channels
+carry the crossbar wiring.
+
+A signal that crosses a column from east to west has only M6 over the macro,
+since the macro blocks M1 to M4 and M8 carries power. A column is 134.4 um
+tall, which is 2,100 M6 tracks at the 0.064 um pitch. The busiest is the east
+load column. Store data (512 bits and 64 enables) crosses it on its way to the
+L2 registers, and the fills (512 bits) cross it into the load channel. That
+is about 1,090 tracks, half of what the column offers before the grid's via
+stacks take their share. The east store column and the west load column carry
+the store data alone, about 580 tracks, and the west store column, at the die
+edge, is not crossed.
+
+Pins
+~~~~
+
+Each interface's pins sit on its own edge, next to the unit they feed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Pins
+     - Position
+     - Layers
+   * - ``sc_``
+     - West edge, above y 134
+     - M4, M6
+   * - ``vi_``, ``clk``, ``rst_n``, ``scan_*``
+     - North edge, ``vi_`` above the command queue
+     - M5, M7
+   * - ``rf_`` writes
+     - South edge, under the load channel
+     - M5, M7
+   * - ``rf_`` reads and responses
+     - South edge, under the store channel
+     - M5, M7
+   * - ``l2_``
+     - East edge
+     - M4, M6
+
+Signals route on M1 to M7 only. The densest edge segment is the south edge
+under each channel, with about 300 register file pins in 32 um. M5 and M7
+offer 666 and 500 tracks there, and the pins fit on every other track.
+
+Power grid
+~~~~~~~~~~
+
+The grid has M1 and M2 rails along the rows, straps that reach the macros' M4
+supply pins, and an M8 and M9 mesh that carries the block's supply pins.
+Sign-off feeds each rail at points under an assumed bump array of 50 um pitch
+per rail, about 12 points per rail over the die, and not along whole straps.
+
+The limit is 3% static drop per rail, which is 19 mV at 0.63 V. The macros are
+the densest load. At 1.5 mW each, four macros put 6 mW on a column of 8.4 by
+134.4 um, which is 5.3 W/mm2 over the column itself, or 9.5 mA per column at
+0.63 V. Averaged over the two inner columns and the buffer control between
+them (34.8 um wide) the macros alone give 2.6 W/mm2, and we plan with about
+2.7 W/mm2 for that strip once its own cells are added. The macros alone average
+0.83 W/mm2 over the whole die. Because the columns are this far above the
+average, the first grid is judged for IR drop at the first placement, before
+the grid is frozen.
+
+Budgets
+-------
+
+The function clock has a period of 1.25 ns, with 35 ps of setup and 8 ps of
+hold uncertainty and 5% OCV early and late. Setup and hold are checked at the
+SS and FF corners. Each port's budget inside the block is the period less its
+outside delay and the setup uncertainty. For an output the inside budget holds
+the clock latency to the port register, its clock-to-output delay and the wire
+to the pin. The scalar port has the smallest budget and limits the clock
+latency at the west edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 20 45
+
+   * - Ports
+     - Outside (ps)
+     - Inside (ps, planned)
+     - Plan
+   * - ``sc_``
+     - 810
+     - 1250 - 810 - 35 = 405
+     - A flop at the pin and nothing between
+   * - ``vi_``
+     - 560
+     - 1250 - 560 - 35 = 655
+     - Registered at the pin, ready from a flop
+   * - ``rf_``
+     - 500
+     - 1250 - 500 - 35 = 715
+     - Registered, ready inputs drive only a skid buffer
+   * - ``l2_``
+     - 625
+     - 1250 - 625 - 35 = 590
+     - Registered, ready inputs drive only a skid buffer
+   * - ``rst_n``, ``scan_*`` in function
+     - 625
+     - 1250 - 625 - 35 = 590
+     - Registered at the north edge
+   * - Every pin in shift
+     - 5,000 (50%)
+     - 10,000 - 5,000 - 35 = 4,965
+     - Half the shift period outside
+
+The 810 ps of the scalar port belong to the scalar pipe, which forms its
+address late in its memory stage and uses the verdict early in its cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Path
+     - Budget (planned)
+     - Plan
+   * - Macro read
+     - 218 ps typical, 240 ps derated, 975 ps left
+     - Into a register in the channel
+   * - Macro inputs at FF
+     - About 50 ps of hold
+     - Room for a hold buffer beside each pin
+   * - Scalar compare and reduce (C2)
+     - One cycle
+     - At least 100 ps of slack in the base, kept for ECO one
+   * - Static IR drop
+     - 3% per rail (19 mV at 0.63 V)
+     - Judged on the first grid at the first placement
+
+SLVT is held to 32% of the cells by the project's own script. LVT is the base
+flavour and RVT serves the hold buffers.
+
+Figures to be measured
+~~~~~~~~~~~~~~~~~~~~~~
+
+These figures decide the final sizes. Each row is filled in from the run
+named, and the sizes above are then derived again from it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 20 20
+
+   * - Figure
+     - Planned
+     - Run
+     - Measured
+   * - Cell count after synthesis
+     - About 50,000 cells, 7,500 um2
+     - First synthesis
+     - to be measured
+   * - ``RANGE_ENTRIES``
+     - 12 (11 to 16 allowed)
+     - First synthesis
+     - to be measured
+   * - Frozen outline
+     - 155 by 187 um
+     - RTL freeze
+     - to be measured
+
+``RANGE_ENTRIES`` is set once, from the first synthesis, to the value that
+brings the block nearest 50,000 cells, but never below 11.
+
+Revisions
+---------
+
+The frozen base revision ships in the first stepping, and the ECO revision,
+which is the base with both ECOs, ships in the second. ECO one moves the
+extent compare to 16-byte granularity. It adds the two low bits of each end
+of the extent to every table entry as new flops and widens the compare in C2.
+ECO two adds configuration bit 8, which makes every scalar store younger than
+the packet stall on any older vector load in flight. It is an ordering bit and
+takes effect at the extent stage as described above.
+
+Each ECO keeps the outline, pins, macros, power grid and clock tree as they
+are and moves at most 2% of the instances. Its new flops join existing clock
+leaves and the scan chain nearest them. Each is proved equivalent to its
+changed RTL and signed off again at the same targets.
+
+Related documents
+-----------------
+
+This specification gives the architecture, the floorplan and the clocking,
+and derives the sizes and margins that the flow works to. It leaves two
+subjects to other documents. The ports and everything a testbench can observe
+at them, including the cycle-level handshakes, the packet encoding, the reset
+latencies and the outcome wherever two requests meet, are specified in
+*Vector load-store unit: interface specification*. The signals that the units
+exchange, their internal latencies and the split of work between pipeline
+stages are fixed in *Vector load-store unit: unit contract*.
+
+References
+----------
+
+For a vector accelerator attached to an in-order RISC-V scalar core, see
+*Raven: A 28nm RISC-V Vector Processor with Integrated Switched-Capacitor
+DC-DC Converters and Adaptive Clocking*, sections "Rocket Scalar Core" and
+"Hwacha Vector Accelerator". For workloads that mix scalar and vector code
+closely, see *A Low-Power 1.2 TFLOPS/W Merge-Split RVV Processor for Mixed
+Scalar-Vector Workloads*, section "Heterogeneous Embedded Computing: Mixed
+Scalar-Vector workloads".
