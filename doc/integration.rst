@@ -8,9 +8,9 @@ is delivered in two revisions, the frozen base for the first stepping and the
 ECO revision for the second, each with the views listed at the end. The ECO
 revision keeps the pins and outline of the base. It checks overlap at 16-byte
 granularity and adds configuration bit 8, which makes scalar stores wait for
-older vector loads in flight. The behaviour at the ports is specified in *Vector
-load-store unit: interface specification*, and the floorplan and clocking in
-*Vector load-store unit: specification*.
+older vector loads in flight. The behaviour at the ports is specified in
+*Vector load-store unit: interface specification*, and the floorplan and
+clocking in *Vector load-store unit: specification*.
 
 What the core and the L2 must guarantee
 ---------------------------------------
