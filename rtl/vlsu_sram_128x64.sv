@@ -1,0 +1,31 @@
+// One line buffer bank: the 128x64 register file macro with byte enables
+module vlsu_sram_128x64 (
+  input  logic        clk,
+  input  logic        read_enable,
+  input  logic [6:0]  read_address,
+  output logic [63:0] read_data,
+  input  logic        write_enable,
+  input  logic [6:0]  write_address,
+  input  logic [63:0] write_data,
+  input  logic [7:0]  write_be
+);
+
+  logic [63:0] write_mask;
+
+  always_comb
+    for (int b = 0; b < 8; b++)
+      write_mask[8*b +: 8] = {8{write_be[b]}};
+
+  fakeregfile_128x64 u_macro (
+    .rclk(clk),
+    .ren_in(read_enable),
+    .raddr_in(read_address),
+    .rdata_out(read_data),
+    .wclk(clk),
+    .wen_in(write_enable),
+    .waddr_in(write_address),
+    .wdata_in(write_data),
+    .wmask_in(write_mask)
+  );
+
+endmodule
