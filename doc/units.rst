@@ -208,6 +208,19 @@ registers ``sc_sb_*`` at the west edge, qualified by ``port_open``.
 A record is written only after the fill of its slot, and is freed once
 written.
 
+The line generator raises ``compare_valid`` only when the request can leave
+in any cycle where ``compare_ready`` comes, so a high ``compare_ready`` always
+ends in a transfer. To sustain one line request a cycle, ``compare_ready`` may
+be high in the first cycle of ``compare_valid``. An entry whose ``vseq``
+equals ``walk_seq`` counts as older in that cycle's compare, before its older
+flag is set. ``walk_seq`` is 0 after reset until the first op or packet
+reaches the line generator.
+
+``forward_valid`` never depends on ``fill_valid`` in the same cycle. The L2
+interface holds a fill while ``forward_valid`` is high. ``record_valid`` is a
+vector of eight bits and ``record_slot`` a packed array of eight slots, with
+record r in element r of each.
+
 Line generator, L2 interface and data path
 ------------------------------------------
 
