@@ -1,0 +1,41 @@
+# Functional mode: core clock at 800 MHz. Times in ps, loads in fF.
+set vlsu_period 1250
+source [file join [file dirname [info script]] vlsu_common.sdc]
+
+# Scan enable is held low in functional operation, so the scan inputs of the flops and the
+# test pins of the clock gates are not timed in this mode.
+set_case_analysis 0 [get_ports scan_en]
+
+# Port budgets count from the mean clock arrival at the registers.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# scalar ordering port, west
+set_input_delay {*}$outside -max 810 [get_ports -filter "direction == input" sc_*]
+set_input_delay {*}$outside -min 0 [get_ports -filter "direction == input" sc_*]
+set_output_delay {*}$outside -max 810 [get_ports -filter "direction == output" sc_*]
+set_output_delay {*}$outside -min 0 [get_ports -filter "direction == output" sc_*]
+
+# vector issue, north
+set_input_delay {*}$outside -max 560 [get_ports -filter "direction == input" vi_*]
+set_input_delay {*}$outside -min 0 [get_ports -filter "direction == input" vi_*]
+set_output_delay {*}$outside -max 560 [get_ports -filter "direction == output" vi_*]
+set_output_delay {*}$outside -min 0 [get_ports -filter "direction == output" vi_*]
+
+# register file port, south
+set_input_delay {*}$outside -max 500 [get_ports -filter "direction == input" rf_*]
+set_input_delay {*}$outside -min 0 [get_ports -filter "direction == input" rf_*]
+set_output_delay {*}$outside -max 500 [get_ports -filter "direction == output" rf_*]
+set_output_delay {*}$outside -min 0 [get_ports -filter "direction == output" rf_*]
+
+# L2 link, east
+set_input_delay {*}$outside -max 625 [get_ports -filter "direction == input" l2_*]
+set_input_delay {*}$outside -min 0 [get_ports -filter "direction == input" l2_*]
+set_output_delay {*}$outside -max 625 [get_ports -filter "direction == output" l2_*]
+set_output_delay {*}$outside -min 0 [get_ports -filter "direction == output" l2_*]
+
+# reset and scan pins, north
+set_input_delay {*}$outside -max 625 [get_ports {rst_n scan_en scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {rst_n scan_en scan_in[*]}]
+set_output_delay {*}$outside -max 625 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
