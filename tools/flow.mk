@@ -1,0 +1,22 @@
+# Tool command lines of the flow, included by the Makefile. Each run takes at most
+# THREADS threads, pinned to the cores in CORES.
+THREADS ?= 4
+CORES ?= 0-3
+PIN = taskset -c $(CORES)
+
+# synthesis: gatesyn with tools/synth.tcl, file list and constraints from the Makefile
+SYNTH_RUN = RTL_FILES="$(RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) SYNTH_DIR=$(SYNTH_DIR) THREADS=$(THREADS) \
+	$(PIN) gatesyn tools/synth.tcl
+
+# layout: one laypnr session for each stage script in flow/
+PNR_RUN = THREADS=$(THREADS) $(PIN) laypnr -exit
+
+# layout picture: laypnr draws none, so openroad reads the DEF
+IMAGE_RUN = QT_QPA_PLATFORM=offscreen $(PIN) openroad -no_init -threads $(THREADS) -exit
+
+# equivalence of the placed netlist with the RTL: gatesyn's reference, then eqcheck
+EQCHECK_RUN = RTL_FILES="$(RTL_FILES)" THREADS=$(THREADS) $(PIN) tclsh tools/eqcheck.tcl
+
+# sign-off: checks chosen by the Makefile, and the early checks on the placed DEF
+SIGNOFF_RUN = $(PIN) signoff run signoff/vlsu.toml -j $(THREADS)
+EARLY_RUN = $(SIGNOFF_RUN) --out build/signoff/vlsu.early --early
