@@ -1,0 +1,206 @@
+# Floorplan of the vlsu block.
+source flow/common.tcl
+read_views
+read_verilog build/synth/vlsu.v
+link_design vlsu
+read_sdc constraints/vlsu_func.sdc
+set_cell_rules
+set_wire_values
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+proc um {value} { expr {$value / double($::dbu)} }
+proc dbu {value} { expr {round($value * $::dbu)} }
+
+# Outline. The core holds the synthesized cells at 46% with the macros, height over width 1.2.
+# Flops count at the area of their scan twins, since the swap follows at once.
+set utilization 0.46
+set aspect 1.2
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> drive flavour]} {
+        set master [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour]
+    }
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set site [[$db findMaster TAPCELL_ASAP7_75t_L] getSite]
+set site_width [um [$site getWidth]]
+set row_height [um [$site getHeight]]
+set core_target [expr {($cell_area + $macro_area) / $utilization}]
+set core_width [expr {ceil(sqrt($core_target / $aspect) / $site_width) * $site_width}]
+set core_height [expr {ceil($core_width * $aspect / $row_height) * $row_height}]
+set margin [expr {8 * $row_height}]
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um, utilization %.1f%%" \
+    $cell_area $macro_area $core_width $core_height $die_width $die_height \
+    [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $platform/openRoad/make_tracks.tcl
+set_layers
+
+# Line buffer banks. Each macro is told load or store by where its data goes: the load banks
+# are filled from the L2 response and read towards the register file write port, the store
+# banks are filled from the register file read response and read towards the L2 request.
+# Its word of the line comes from the L2 data bits that it reaches.
+proc port_bits {nets forward depth} {
+    set seen [dict create]
+    set found {}
+    for {set level 0} {$level < $depth && [llength $nets]} {incr level} {
+        set next {}
+        foreach net $nets {
+            if {[dict exists $seen $net]} continue
+            dict set seen $net 1
+            foreach bterm [$net getBTerms] {
+                if {[$bterm getIoType] eq ($forward ? "OUTPUT" : "INPUT")} { lappend found [$bterm getName] }
+            }
+            # Selects, enables and resets fan out widely and carry no line data.
+            if {[llength [$net getITerms]] > 80} continue
+            foreach iterm [$net getITerms] {
+                if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+                set master [[$iterm getInst] getMaster]
+                if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+                if {[[$iterm getMTerm] getName] eq "CLK"} continue
+                foreach other [[$iterm getInst] getITerms] {
+                    if {$forward ? ![$other isOutputSignal] : ![$other isInputSignal]} continue
+                    if {[[$other getMTerm] getName] eq "CLK" || [$other getNet] eq "NULL"} continue
+                    lappend next [$other getNet]
+                }
+            }
+        }
+        set nets $next
+    }
+    return $found
+}
+
+proc pin_nets {inst pattern} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        if {[string match $pattern [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
+    }
+    return $nets
+}
+
+# the commonest line word among port bits of one bus
+proc line_word {bits bus} {
+    set votes [dict create]
+    foreach bit $bits {
+        if {[regexp "^${bus}\\\[(\\d+)\\\]$" $bit -> index]} { dict incr votes [expr {$index / 64}] }
+    }
+    set best -1
+    set most 0
+    dict for {word count} $votes { if {$count > $most} { set best $word; set most $count } }
+    return $best
+}
+
+set banks [dict create load {} store {}]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $macro_master} continue
+    set read_to [port_bits [pin_nets $inst rdata_out*] 1 32]
+    set write_from [port_bits [pin_nets $inst wdata_in*] 0 32]
+    set load_score [llength [lsearch -all $read_to rf_wr_data*]]
+    incr load_score [llength [lsearch -all $write_from l2_rsp_data*]]
+    set store_score [llength [lsearch -all $read_to l2_req_data*]]
+    incr store_score [llength [lsearch -all $write_from rf_rsp_data*]]
+    if {$load_score > $store_score} {
+        set kind load
+        set word [line_word $write_from l2_rsp_data]
+    } else {
+        set kind store
+        set word [line_word $read_to l2_req_data]
+    }
+    puts "floorplan: [$inst getName] holds $kind word $word (data flow scores load $load_score, store $store_score)"
+    dict lappend banks $kind [list $word $inst]
+}
+foreach kind {load store} {
+    set words [lsort -integer [lmap bank [dict get $banks $kind] { lindex $bank 0 }]]
+    if {$words ne {0 1 2 3 4 5 6 7}} { error "floorplan: the $kind banks hold words {$words}, not one each of 0 to 7" }
+}
+
+# Columns. Four columns of four banks stand on the core's south edge: the store pair around
+# the store channel, the buffer control region, the load pair around the load channel, and
+# the L2 region east of them. Channels and the L2 region scale with the core; the buffer
+# control region keeps 18 um, so its rows stay 14 um wide inside the halos and get taps.
+# The west column of each pair is mirrored, so that every pin edge faces its channel.
+set core [$block getCoreArea]
+set core_left [um [$core xMin]]
+set core_bottom [um [$core yMin]]
+set master [$db findMaster $macro_master]
+set macro_width [um [$master getWidth]]
+set macro_height [um [$master getHeight]]
+set control_width 18.0
+set scale [expr {($core_width - 4 * $macro_width - $control_width) / (32.0 + 32.0 + 39.4)}]
+set channel_width [expr {32.0 * $scale}]
+set column_x [dict create]
+dict set column_x store_west $core_left
+dict set column_x store_east [expr {$core_left + $macro_width + $channel_width}]
+dict set column_x load_west [expr {[dict get $column_x store_east] + $macro_width + $control_width}]
+dict set column_x load_east [expr {[dict get $column_x load_west] + $macro_width + $channel_width}]
+dict for {column x} $column_x {
+    dict set column_x $column [expr {$core_left + round(($x - $core_left) / $site_width) * $site_width}]
+}
+puts [format "floorplan: channels %.1f um, L2 region %.1f um" $channel_width \
+    [expr {$core_left + $core_width - [dict get $column_x load_east] - $macro_width}]]
+
+foreach kind {store load} {
+    foreach bank [dict get $banks $kind] {
+        lassign $bank word inst
+        set side [expr {$word < 4 ? "west" : "east"}]
+        set x [dict get $column_x ${kind}_$side]
+        set y [expr {$core_bottom + ($word % 4) * $macro_height}]
+        place_macro -macro_name [$inst getName] -location [list $x $y] -orientation [expr {$side eq "west" ? "MY" : "R0"}]
+        $inst setPlacementStatus FIRM
+    }
+}
+
+# Halos keep rows and cells 2 um off every macro edge.
+set halo 2.0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    odb::dbBox_create $inst [dbu $halo] [dbu $halo] [dbu $halo] [dbu $halo]
+}
+
+# Pins sit on their interface's edge next to the logic that they feed: scalar ordering west
+# above the banks, vector issue north over the control region with clock, reset and scan
+# beside it, register file writes south under the load channel and reads under the store
+# channel, and the L2 link east. East and west pins use M4 and M6, north and south M5 and M7.
+set die_right [expr {$margin + $core_width + $margin}]
+set die_top [expr {$margin + $core_height + $margin}]
+set banks_top [expr {$core_bottom + 4 * $macro_height + $halo}]
+set control_left [expr {$core_left + $core_width * 55.0 / 155.0}]
+set store_channel [list [expr {[dict get $column_x store_west] + $macro_width}] [dict get $column_x store_east]]
+set load_channel [list [expr {[dict get $column_x load_west] + $macro_width}] [dict get $column_x load_east]]
+proc span {range} { format %.3f-%.3f {*}$range }
+
+set_io_pin_constraint -region left:[span [list $banks_top $die_top]] -pin_names [get_ports sc_*]
+set_io_pin_constraint -region top:[span [list $control_left $die_right]] -pin_names [get_ports vi_*]
+set_io_pin_constraint -region top:[span [list 0 $control_left]] -pin_names [get_ports {clk rst_n scan_*}]
+set_io_pin_constraint -region bottom:[span $load_channel] -pin_names [get_ports rf_wr_*]
+set_io_pin_constraint -region bottom:[span $store_channel] -pin_names [get_ports {rf_rd_* rf_rsp_*}]
+set_io_pin_constraint -region right:* -pin_names [get_ports l2_*]
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7}
+
+# Taps in every row; rows are cut around the macros by the halo.
+tapcell -distance 20 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+    -halo_width_x $halo -halo_width_y $halo
+
+# The crossbar channels carry most of the wiring between the banks, and the macro pins need
+# room for hold buffers later, so cells there are held to half the density of the rows.
+foreach channel [list $store_channel $load_channel] {
+    lassign $channel left right
+    set blockage [odb::dbBlockage_create $block [dbu [expr {$left + $halo}]] [dbu $core_bottom] [dbu [expr {$right - $halo}]] [dbu $banks_top]]
+    $blockage setMaxDensity 50
+}
+
+save_stage 1_floorplan
