@@ -1,0 +1,96 @@
+# Build of the vlsu block. Tool command lines are in tools/flow.mk.
+# A stage runs again when the content of its inputs changes; stamps under build/stamps
+# hold the hashes of those inputs and are rewritten only when they differ.
+include tools/flow.mk
+
+SHELL := /bin/bash
+TOP := vlsu
+SYNTH_DIR := build/synth
+PNR_DIR := build/pnr
+STAMPS := build/stamps
+FUNC_SDC := constraints/vlsu_func.sdc
+SDC_FILES := $(wildcard constraints/*.sdc)
+
+# RTL in order, from the integration file
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+
+NETLIST := $(SYNTH_DIR)/$(TOP).v
+FLOW_COMMON := flow/common.tcl $(SDC_FILES)
+PLACED_DEF := $(PNR_DIR)/6_detail_place.def
+PLACED_NETLIST := $(PNR_DIR)/6_detail_place.v
+
+.PHONY: synth floorplan place image model check-floorplan eqcheck early ci clean FORCE
+
+synth: $(NETLIST)
+floorplan: $(PNR_DIR)/2_pdn.odb
+place: $(PNR_DIR)/reports/6_placed_timing.txt
+image: doc/images/placed.png
+
+# $(call stamp,NAME,FILES,COMMAND): hash the files and the command line into the stamp
+define stamp
+	@mkdir -p $(STAMPS)
+	@{ echo '$(strip $(3))'; sha256sum $(2); } > $(STAMPS)/$(1).new
+	@if cmp -s $(STAMPS)/$(1).new $(STAMPS)/$(1).hash; then rm $(STAMPS)/$(1).new; \
+	 else mv $(STAMPS)/$(1).new $(STAMPS)/$(1).hash; echo "$(1): inputs changed"; fi
+endef
+
+# synthesis
+$(STAMPS)/synth.hash: FORCE
+	@test -n "$(RTL_FILES)" || { echo "no RTL files: design.json lists none"; exit 1; }
+	$(call stamp,synth,$(RTL_FILES) tools/synth.tcl $(SDC_FILES),$(SYNTH_RUN))
+$(NETLIST): $(STAMPS)/synth.hash
+	@mkdir -p $(SYNTH_DIR)
+	$(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@cat $(SYNTH_DIR)/summary.txt
+
+# layout stages: $(call pnr_stage,NUMBER_NAME,SCRIPT,INPUT)
+define pnr_stage
+$(STAMPS)/$(1).hash: $(3) FORCE
+	$$(call stamp,$(1),flow/$(2).tcl $(FLOW_COMMON) $(3),$$(PNR_RUN))
+$(PNR_DIR)/$(1).odb: $(STAMPS)/$(1).hash
+	@mkdir -p $(PNR_DIR)
+	$$(PNR_RUN) flow/$(2).tcl > $(PNR_DIR)/$(1).log 2>&1 || { tail -20 $(PNR_DIR)/$(1).log; exit 1; }
+endef
+$(eval $(call pnr_stage,1_floorplan,floorplan,$(NETLIST)))
+$(eval $(call pnr_stage,2_pdn,pdn,$(PNR_DIR)/1_floorplan.odb))
+$(eval $(call pnr_stage,3_scan_swap,scan_swap,$(PNR_DIR)/2_pdn.odb))
+$(eval $(call pnr_stage,4_global_place,global_place,$(PNR_DIR)/3_scan_swap.odb))
+$(eval $(call pnr_stage,5_scan_stitch,scan_stitch,$(PNR_DIR)/4_global_place.odb))
+$(eval $(call pnr_stage,6_detail_place,detail_place,$(PNR_DIR)/5_scan_stitch.odb))
+$(PLACED_DEF) $(PLACED_NETLIST): $(PNR_DIR)/6_detail_place.odb
+
+# timing of the placed design
+$(STAMPS)/report_placed.hash: $(PNR_DIR)/6_detail_place.odb FORCE
+	$(call stamp,report_placed,flow/report_placed.tcl $(FLOW_COMMON) $<,$(PNR_RUN))
+$(PNR_DIR)/reports/6_placed_timing.txt: $(STAMPS)/report_placed.hash
+	$(PNR_RUN) flow/report_placed.tcl > $(PNR_DIR)/6_report_placed.log 2>&1 || { tail -20 $(PNR_DIR)/6_report_placed.log; exit 1; }
+	@cat $@
+
+# picture of the placed layout
+$(STAMPS)/image.hash: $(PLACED_DEF) FORCE
+	$(call stamp,image,flow/image.tcl $<,$(IMAGE_RUN))
+doc/images/placed.png: $(STAMPS)/image.hash
+	$(IMAGE_RUN) flow/image.tcl > $(PNR_DIR)/image.log 2>&1 || { tail -20 $(PNR_DIR)/image.log; exit 1; }
+
+model:
+	sh model/run.sh
+
+check-floorplan: $(PNR_DIR)/6_detail_place.odb
+	CHECK_DB=$(PNR_DIR)/6_detail_place.odb $(PNR_RUN) scripts/check_floorplan.tcl
+
+eqcheck: $(PLACED_NETLIST)
+	$(EQCHECK_RUN) $(PLACED_NETLIST)
+
+early: $(PLACED_DEF)
+	$(EARLY_RUN) $(PLACED_DEF)
+
+# continuous integration: sign-off's design and bench checks, then the flow to detailed
+# placement with the floorplan, equivalence and early checks on its results
+ci:
+	$(SIGNOFF_RUN) --only lock,design,bench
+	$(MAKE) place check-floorplan eqcheck early
+
+clean:
+	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(STAMPS) build/eqcheck build/signoff
+
+FORCE:
