@@ -1,0 +1,214 @@
+# Floorplan and scan targets of a placed database (make check-floorplan); it failed as it should on build/bad/6_detail_place.odb, a copy with one bank set to R0 (read_db, setOrient R0, write_db).
+read_db $::env(CHECK_DB)
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+proc um {value} { expr {$value / double($::dbu)} }
+
+set failures 0
+proc judge {name ok detail} {
+    puts [format "%-5s %-28s %s" [expr {$ok ? "pass" : "FAIL"}] $name $detail]
+    if {!$ok} { incr ::failures }
+}
+
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set core_width [um [$core dx]]
+set core_height [um [$core dy]]
+
+# utilization: cells, taps and macros over the core; scan flops, taps and port buffers
+# come after the outline was sized at 46%, so 3 points either way are allowed
+set area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} { lappend macros $inst }
+}
+set utilization [expr {100.0 * $area / ($core_width * $core_height)}]
+judge utilization [expr {abs($utilization - 46.0) <= 3.0}] [format "%.1f%% of the core, target 46 +- 3" $utilization]
+
+# aspect: the core is 1.2 times as tall as it is wide
+set aspect [expr {$core_height / $core_width}]
+judge aspect [expr {abs($aspect - 1.2) <= 0.02}] [format "height over width %.3f, target 1.2 +- 0.02" $aspect]
+
+# keep-outs: each macro has a halo of 2 um or more, and no row and no cell lies in it
+set halo 2.0
+set bare {}
+set crowded {}
+foreach macro $macros {
+    set box [$macro getHalo]
+    if {$box eq "NULL" || min([$box xMin], [$box yMin], [$box xMax], [$box yMax]) < round($halo * $dbu)} {
+        lappend bare [$macro getName]
+    }
+}
+set keepouts [lmap macro $macros {
+    set box [$macro getBBox]
+    set margin [expr {round($halo * $dbu) - 1}]
+    list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]
+}]
+proc overlaps {box keepouts} {
+    lassign $box x0 y0 x1 y1
+    foreach keepout $keepouts {
+        lassign $keepout a0 b0 a1 b1
+        if {$x0 < $a1 && $a0 < $x1 && $y0 < $b1 && $b0 < $y1} { return 1 }
+    }
+    return 0
+}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[overlaps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $keepouts]} { lappend crowded [$row getName] }
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[overlaps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $keepouts]} { lappend crowded [$inst getName] }
+}
+judge keep-outs [expr {[llength $macros] == 16 && ![llength $bare] && ![llength $crowded]}] \
+    "[llength $macros] macros, [llength $bare] without a 2 um halo, [llength $crowded] rows or cells inside one"
+
+# macro columns: four columns of four abutted banks on the core's south edge; the west
+# column of each pair is mirrored so that its pins, on the LEF's west edge, face the channel
+set columns [dict create]
+foreach macro $macros { dict lappend columns [lindex [$macro getLocation] 0] $macro }
+set column_xs [lsort -integer [dict keys $columns]]
+set wrong {}
+foreach x $column_xs orient {MY R0 MY R0} {
+    set stack [lsort -integer [lmap macro [dict get $columns $x] { lindex [$macro getLocation] 1 }]]
+    set height [[[lindex [dict get $columns $x] 0] getMaster] getHeight]
+    set expected [lmap row {0 1 2 3} { expr {[$core yMin] + $row * $height} }]
+    if {$stack ne $expected} { lappend wrong "column at [um $x] is not four banks from the core edge" }
+    foreach macro [dict get $columns $x] {
+        if {[$macro getOrient] ne $orient} { lappend wrong "[$macro getName] is [$macro getOrient], not $orient" }
+    }
+}
+judge macro-orientation [expr {[llength $column_xs] == 4 && ![llength $wrong]}] \
+    "[llength $column_xs] columns, orientations MY R0 MY R0 from west: [expr {[llength $wrong] ? [lindex $wrong 0] : {as planned}}]"
+
+# pins by edge, region and layer
+set store_channel [list [expr {[lindex $column_xs 0] + [[[lindex $macros 0] getMaster] getWidth]}] [lindex $column_xs 1]]
+set load_channel [list [expr {[lindex $column_xs 2] + [[[lindex $macros 0] getMaster] getWidth]}] [lindex $column_xs 3]]
+set banks_top [expr {[$core yMin] + 4 * [[[lindex $macros 0] getMaster] getHeight]}]
+proc edge_of {pin} {
+    global die
+    set box [$pin getBBox]
+    if {[$box xMin] <= [$die xMin]} { return left }
+    if {[$box xMax] >= [$die xMax]} { return right }
+    if {[$box yMin] <= [$die yMin]} { return bottom }
+    if {[$box yMax] >= [$die yMax]} { return top }
+    return inside
+}
+set rules {
+    {sc_*          left   {M4 M6}}
+    {vi_*          top    {M5 M7}}
+    {clk           top    {M5 M7}}
+    {rst_n         top    {M5 M7}}
+    {scan_*        top    {M5 M7}}
+    {rf_wr_*       bottom {M5 M7}}
+    {rf_rd_*       bottom {M5 M7}}
+    {rf_rsp_*      bottom {M5 M7}}
+    {l2_*          right  {M4 M6}}
+}
+set misplaced {}
+set counted 0
+foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    set rule ""
+    foreach candidate $rules {
+        if {[string match [lindex $candidate 0] $name]} { set rule $candidate; break }
+    }
+    incr counted
+    if {$rule eq ""} { lappend misplaced "$name has no rule"; continue }
+    lassign $rule pattern edge layers
+    foreach pin [$bterm getBPins] {
+        set box [lindex [$pin getBoxes] 0]
+        set layer [[$box getTechLayer] getName]
+        set centre_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set centre_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set ok [expr {[edge_of $pin] eq $edge && $layer in $layers}]
+        switch -glob -- $name {
+            sc_*     { set ok [expr {$ok && $centre_y >= $banks_top}] }
+            rf_wr_*  { set ok [expr {$ok && $centre_x >= [lindex $load_channel 0] && $centre_x <= [lindex $load_channel 1]}] }
+            rf_rd_* - rf_rsp_* { set ok [expr {$ok && $centre_x >= [lindex $store_channel 0] && $centre_x <= [lindex $store_channel 1]}] }
+        }
+        if {!$ok} { lappend misplaced "$name on [edge_of $pin] $layer" }
+    }
+}
+judge pin-sides [expr {$counted > 0 && ![llength $misplaced]}] \
+    "$counted signal pins, [llength $misplaced] off their edge, region or layers[expr {[llength $misplaced] ? ", such as [lindex $misplaced 0]" : ""}]"
+
+# scan chains: scan_in[i] through SI and QN to scan_out[i], every scan flop on one chain;
+# port buffers may stand at either end
+proc through_buffers {net} {
+    set nets [list $net]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            lappend nets {*}[through_buffers [[[$iterm getInst] findITerm Y] getNet]]
+        }
+    }
+    return $nets
+}
+set lengths {}
+set broken {}
+set visited [dict create]
+for {set chain 0} {$chain < 16} {incr chain} {
+    set net [[$block findBTerm scan_in\[$chain\]] getNet]
+    set length 0
+    while {1} {
+        set next ""
+        foreach branch [through_buffers $net] {
+            foreach iterm [$branch getITerms] {
+                if {[[$iterm getMTerm] getName] eq "SI"} { set next [$iterm getInst] }
+            }
+        }
+        if {$next eq "" || [dict exists $visited $next]} break
+        dict set visited $next 1
+        incr length
+        set net [[$next findITerm QN] getNet]
+    }
+    set ends {}
+    foreach branch [through_buffers $net] { lappend ends {*}[lmap bterm [$branch getBTerms] { $bterm getName }] }
+    if {"scan_out\[$chain\]" ni $ends} { lappend broken $chain }
+    lappend lengths $length
+}
+set flops [llength [lsearch -all [lmap inst [$block getInsts] { [$inst getMaster] getName }] SDFH*]]
+set unchained [expr {$flops - [dict size $visited]}]
+set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+set allowed [expr {max(3, int(0.02 * [tcl::mathfunc::max {*}$lengths]))}]
+judge scan-chains [expr {![llength $broken] && !$unchained && $spread <= $allowed}] \
+    "16 chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops (at most $allowed apart), [llength $broken] not ending at their scan_out, $unchained flops unchained"
+
+set unenabled 0
+set scan_enable [[$block findBTerm scan_en] getNet]
+foreach flop [dict keys $visited] {
+    set net [[$flop findITerm SE] getNet]
+    set inversions 0
+    # the enable may come through the buffer and inverter tree that repair builds
+    while {[$net getName] ne [$scan_enable getName]} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set cell [[[$driver getInst] getMaster] getName]
+        if {[string match INV* $cell]} { incr inversions } elseif {![string match BUF* $cell]} break
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    if {[$net getName] ne [$scan_enable getName] || $inversions % 2} { incr unenabled }
+}
+judge scan-enable [expr {!$unenabled}] "$unenabled scan flops whose SE is not on scan_en"
+
+# routing layers: the flow routes signals on M1 to M7, and no signal pin lies above M7
+set settings [lmap file [glob flow/*.tcl] { set f [open $file]; set text [read $f]; close $f; set text }]
+set ranges [regexp -all -inline {set_routing_layers\s+-signal\s+(\S+)-(\S+)} [join $settings \n]]
+set wide {}
+foreach {all low high} $ranges { if {$high ni {M1 M2 M3 M4 M5 M6 M7}} { lappend wide $all } }
+set high_pins 0
+foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+    foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] { if {[[$box getTechLayer] getRoutingLevel] > 7} { incr high_pins } }
+    }
+}
+judge routing-layers [expr {[llength $ranges] && ![llength $wide] && !$high_pins}] \
+    "[expr {[llength $ranges] / 3}] signal layer settings, [llength $wide] above M7, $high_pins signal pins above M7"
+
+puts [expr {$failures ? "floorplan check: $failures failed" : "floorplan check: all passed"}]
+exit [expr {$failures ? 1 : 0}]
