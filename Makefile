@@ -40,7 +40,9 @@ $(STAMPS)/synth.hash: FORCE
 	$(call stamp,synth,$(RTL_FILES) tools/synth.tcl $(SDC_FILES),$(SYNTH_RUN))
 $(NETLIST): $(STAMPS)/synth.hash
 	@mkdir -p $(SYNTH_DIR)
+	@date +%s > $(SYNTH_DIR)/start
 	$(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@echo "synth: $$(( $$(date +%s) - $$(cat $(SYNTH_DIR)/start) )) s"
 	@cat $(SYNTH_DIR)/summary.txt
 
 # layout stages: $(call pnr_stage,NUMBER_NAME,SCRIPT,INPUT)
@@ -49,7 +51,9 @@ $(STAMPS)/$(1).hash: $(3) FORCE
 	$$(call stamp,$(1),flow/$(2).tcl $(FLOW_COMMON) $(3),$$(PNR_RUN))
 $(PNR_DIR)/$(1).odb: $(STAMPS)/$(1).hash
 	@mkdir -p $(PNR_DIR)
+	@date +%s > $(PNR_DIR)/$(1).start
 	$$(PNR_RUN) flow/$(2).tcl > $(PNR_DIR)/$(1).log 2>&1 || { tail -20 $(PNR_DIR)/$(1).log; exit 1; }
+	@echo "$(1): $$$$(( $$$$(date +%s) - $$$$(cat $(PNR_DIR)/$(1).start) )) s" 
 endef
 $(eval $(call pnr_stage,1_floorplan,floorplan,$(NETLIST)))
 $(eval $(call pnr_stage,2_pdn,pdn,$(PNR_DIR)/1_floorplan.odb))
