@@ -20,6 +20,18 @@ puts $summary [format "setup_wns_ps %.1f" [expr {min(0.0, [sta::worst_slack -max
 puts $summary [format "setup_tns_ps %.1f" [sta::total_negative_slack -max]]
 puts $summary [format "hold_wns_ps %.1f" [expr {min(0.0, [sta::worst_slack -min])}]]
 puts $summary [format "hold_tns_ps %.1f" [sta::total_negative_slack -min]]
+
+# SLVT share of the standard cells, taps aside
+set cells 0
+set slvt 0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match *WELLTAP* [$master getType]]} continue
+    incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
+}
+puts $summary "cells $cells"
+puts $summary [format "slvt_pct %.1f" [expr {100.0 * $slvt / $cells}]]
 close $summary
 puts [read [open $reports/6_placed_timing.txt]]
 if {[string trim $gaps] ne ""} { error "the constraints leave gaps:\n$gaps" }
