@@ -8,8 +8,9 @@ file mkdir $out
 set_thread_count $::env(THREADS)
 
 # Libraries at SS. LVT comes first, so it sets the units and gives the flops and clock cells;
-# SLVT is there for late paths. The RVT buffers are read for the port drivers of the SDC
-# and stay barred, because RVT is kept for hold buffers in layout. Macros come last.
+# SLVT is there for late paths. RVT buffers and sequential cells are read for the port
+# drivers of the SDC and for cells that the RTL instantiates, and stay barred otherwise,
+# because RVT is kept for hold buffers in layout. Macros come last.
 foreach vt {LVT SLVT} {
     read_liberty $libs/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
     foreach group {AO_%s_SS_nldm_211120 INVBUF_%s_SS_nldm_220122 OA_%s_SS_nldm_211120 SIMPLE_%s_SS_nldm_211120} {
@@ -17,6 +18,7 @@ foreach vt {LVT SLVT} {
     }
 }
 read_liberty $libs/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+read_liberty $libs/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
 read_liberty $libs/fakeregfile_128x64.lib
 read_lef $lefs/asap7_tech_1x_201209.lef
 read_lef $lefs/asap7sc7p5t_28_L_1x_220121a.lef
