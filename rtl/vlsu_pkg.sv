@@ -27,6 +27,22 @@ package vlsu_pkg;
     logic [4:0]  vreg;
   } vlsu_cmd_t;
 
+  // An op as the access walkers see it. The step is kept as its low six bits and two
+  // flags for its upper bits, which is all that a line offset and a line change need.
+  typedef struct packed {
+    logic        half_mode;
+    logic [1:0]  eew;
+    logic [2:0]  nf;
+    logic [9:0]  vl;
+    logic [8:0]  vstart;
+    logic [4:0]  vreg;
+    logic [1:0]  group;
+    logic [5:0]  offset;
+    logic [5:0]  step_low;
+    logic        step_up_zero;
+    logic        step_up_ones;
+  } vlsu_walk_t;
+
   // Ceiling log2, at least 1, for index widths such as ENTRY_BITS.
   function automatic int ceil_log2(input int value);
     int bits;
