@@ -273,9 +273,13 @@ module vlsu_l2_if
     logic up;
     logic down;
 
+    logic held;
+
+    // A response waiting in the response register already counts as answered.
     assign up = push && request_entry == ENTRY_BITS'(e);
-    assign down = leave && response_owner == ENTRY_BITS'(e);
-    assign entry_done[e] = last_request[e] & (pending[e] == 8'd0);
+    assign held = response_valid && response_owner == ENTRY_BITS'(e);
+    assign down = leave & held;
+    assign entry_done[e] = last_request[e] & (pending[e] == {7'b0, held});
 
     always_ff @(posedge clk)
       if (reset) begin
@@ -290,7 +294,8 @@ module vlsu_l2_if
       end
   end
 
-  // one clear a cycle, lowest entry first
+  // One clear a cycle, lowest entry first. It comes straight from the count registers, because
+  // every cycle that an entry stays taken costs load throughput.
   always_comb begin
     clear_found = 1'b0;
     clear_index = '0;
@@ -301,13 +306,7 @@ module vlsu_l2_if
       end
   end
 
-  always_ff @(posedge clk)
-    if (reset)
-      inflight_clear_valid <= 1'b0;
-    else
-      inflight_clear_valid <= clear_found;
-
-  always_ff @(posedge clk)
-    inflight_clear_index <= clear_index;
+  assign inflight_clear_valid = clear_found;
+  assign inflight_clear_index = clear_index;
 
 endmodule

@@ -103,16 +103,22 @@ module vlsu_line_gen
 
   buffered_t buffered;
   buffered_t buffer_in;
+  buffered_t next_op;
   logic      buffer_valid;
   logic      buffer_take;
   logic      buffer_clk;
+  logic      next_valid;
   logic      request_load;
+  logic      w1_free;
 
+  // An op goes straight to the request walker when the buffer is empty and the walker free.
   assign buffer_in.cmd = op_cmd;
   assign buffer_in.entry = op_entry;
   assign buffer_in.empty = op_empty;
   assign op_ready = ~buffer_valid;
-  assign buffer_take = op_valid & op_ready;
+  assign next_valid = buffer_valid | op_valid;
+  assign next_op = buffer_valid ? buffered : buffer_in;
+  assign buffer_take = op_valid & op_ready & ~w1_load;
 
   vlsu_clock_gate u_gate_buffer (
     .clk(clk),
@@ -142,7 +148,7 @@ module vlsu_line_gen
   logic        kind_load;
   logic        kind_store;
 
-  assign cmd = buffered.cmd;
+  assign cmd = next_op.cmd;
   assign kind_load = cmd.kind == KIND_LOAD;
   assign kind_store = cmd.kind == KIND_STORE;
   assign fields = {1'b0, cmd.nf} + 4'd1;
@@ -251,12 +257,12 @@ module vlsu_line_gen
   logic [1:0] release_count;
   logic       load_space;
 
-  assign w1_start.load = kind_load & ~buffered.empty;
-  assign w1_start.store = kind_store & ~buffered.empty;
+  assign w1_start.load = kind_load & ~next_op.empty;
+  assign w1_start.store = kind_store & ~next_op.empty;
   assign w1_start.packet = cmd.kind[1];
   assign w1_start.payload = cmd.base[6:0];
   assign w1_start.seq = cmd.seq;
-  assign w1_start.entry = buffered.entry;
+  assign w1_start.entry = next_op.entry;
   assign w1_start.line_mode = ~cmd.strided;
   assign w1_start.address = cmd.strided ? cmd.base : start_address;
   assign w1_start.last_address = last_address;
@@ -308,7 +314,8 @@ module vlsu_line_gen
   assign w1_done = (w1_step & w1_last_access) | (empty_done_valid & empty_done_ready);
 
   assign request_load = w1_start.load;
-  assign w1_load = buffer_valid & (~w1_valid | w1_done) & ~(request_load & load_queue_full);
+  assign w1_free = ~w1_valid | w1_done;
+  assign w1_load = next_valid & w1_free & ~(request_load & load_queue_full);
   assign w1_enable = w1_load | w1_skip_step | w1_step;
 
   // The skip phase steps over elements below vstart of a strided op.
