@@ -294,8 +294,7 @@ module vlsu_l2_if
       end
   end
 
-  // One clear a cycle, lowest entry first. It comes straight from the count registers, because
-  // every cycle that an entry stays taken costs load throughput.
+  // one clear a cycle, lowest entry first
   always_comb begin
     clear_found = 1'b0;
     clear_index = '0;
@@ -306,7 +305,13 @@ module vlsu_l2_if
       end
   end
 
-  assign inflight_clear_valid = clear_found;
-  assign inflight_clear_index = clear_index;
+  always_ff @(posedge clk)
+    if (reset)
+      inflight_clear_valid <= 1'b0;
+    else
+      inflight_clear_valid <= clear_found;
+
+  always_ff @(posedge clk)
+    inflight_clear_index <= clear_index;
 
 endmodule

@@ -166,15 +166,18 @@ module vlsu_line_buf
     assign push_first = fire & write_complete_a & ~full_first;
     assign push_second = fire & write_complete_b & ~full_second;
 
+    // A reset can come while a line is open, so the mask is cleared with it.
     vlsu_clock_gate u_gate_gather (
       .clk(clk),
-      .enable(fire),
+      .enable(fire | reset),
       .test_enable(scan_en),
       .gated_clk(gather_clk)
     );
 
     always_ff @(posedge gather_clk)
-      if (write_complete_b)
+      if (reset)
+        gather <= '0;
+      else if (write_complete_b)
         gather <= '0;
       else if (write_complete_a)
         gather <= access_second;

@@ -93,45 +93,37 @@ module vlsu_line_gen
   localparam int LOAD_OPS = 16;
 
   // ---------------------------------------------------------------------------------------
-  // op buffer
+  // ops as the request walker takes them
 
   typedef struct packed {
-    vlsu_cmd_t             cmd;
+    logic                  load;
+    logic                  store;
+    logic                  packet;
+    logic [6:0]            payload;
+    logic [6:0]            seq;
     logic [ENTRY_BITS-1:0] entry;
-    logic                  empty;
-  } buffered_t;
+    logic                  line_mode;
+    logic [39:0]           address;
+    logic [39:0]           last_address;
+    logic [5:0]            first_offset;
+    logic [39:0]           step;
+    logic [39:0]           stride;
+    logic [8:0]            vstart;
+    logic [9:0]            element_last;
+    logic [2:0]            nf;
+    logic [1:0]            eew;
+    logic                  skip;
+    vlsu_walk_t            walk;
+  } walker_t;
 
-  buffered_t buffered;
-  buffered_t buffer_in;
-  buffered_t next_op;
-  logic      buffer_valid;
-  logic      buffer_take;
-  logic      buffer_clk;
-  logic      next_valid;
-  logic      request_load;
-  logic      w1_free;
-
-  // An op goes straight to the request walker when the buffer is empty and the walker free.
-  assign buffer_in.cmd = op_cmd;
-  assign buffer_in.entry = op_entry;
-  assign buffer_in.empty = op_empty;
-  assign op_ready = ~buffer_valid;
-  assign next_valid = buffer_valid | op_valid;
-  assign next_op = buffer_valid ? buffered : buffer_in;
-  assign buffer_take = op_valid & op_ready & ~w1_load;
-
-  vlsu_clock_gate u_gate_buffer (
-    .clk(clk),
-    .enable(buffer_take),
-    .test_enable(scan_en),
-    .gated_clk(buffer_clk)
-  );
-
-  always_ff @(posedge buffer_clk)
-    buffered <= buffer_in;
-
-  // ---------------------------------------------------------------------------------------
-  // preparation of the buffered op for the walkers
+  walker_t    prepared;
+  walker_t    buffered;
+  walker_t    w1_start;
+  logic       buffer_valid;
+  logic       buffer_take;
+  logic       buffer_clk;
+  logic       request_load;
+  logic       w1_free;
 
   vlsu_cmd_t   cmd;
   logic [3:0]  fields;
@@ -148,7 +140,7 @@ module vlsu_line_gen
   logic        kind_load;
   logic        kind_store;
 
-  assign cmd = next_op.cmd;
+  assign cmd = op_cmd;
   assign kind_load = cmd.kind == KIND_LOAD;
   assign kind_store = cmd.kind == KIND_STORE;
   assign fields = {1'b0, cmd.nf} + 4'd1;
@@ -191,36 +183,56 @@ module vlsu_line_gen
   assign walk_in.step_up_zero = ~cmd.strided | element_step[39:6] == 34'd0;
   assign walk_in.step_up_ones = cmd.strided & (&element_step[39:6]);
 
+  assign prepared.load = kind_load & ~op_empty;
+  assign prepared.store = kind_store & ~op_empty;
+  assign prepared.packet = cmd.kind[1];
+  assign prepared.payload = cmd.base[6:0];
+  assign prepared.seq = cmd.seq;
+  assign prepared.entry = op_entry;
+  assign prepared.line_mode = ~cmd.strided;
+  assign prepared.address = cmd.strided ? cmd.base : start_address;
+  assign prepared.last_address = last_address;
+  assign prepared.first_offset = start_address[5:0];
+  assign prepared.step = element_step;
+  assign prepared.stride = cmd.stride;
+  assign prepared.vstart = cmd.vstart;
+  assign prepared.element_last = cmd.vl - 10'd1;
+  assign prepared.nf = cmd.nf;
+  assign prepared.eew = cmd.eew;
+  assign prepared.skip = cmd.strided & cmd.vstart != 9'd0;
+  assign prepared.walk = walk_in;
+
+
+  // An op goes straight to the request walker when the buffer is empty and the walker free.
+  assign op_ready = ~buffer_valid;
+  assign w1_start = buffer_valid ? buffered : prepared;
+  assign buffer_take = op_valid & op_ready & ~w1_load;
+
+  vlsu_clock_gate u_gate_buffer (
+    .clk(clk),
+    .enable(buffer_take),
+    .test_enable(scan_en),
+    .gated_clk(buffer_clk)
+  );
+
+  always_ff @(posedge buffer_clk)
+    buffered <= prepared;
+
   // ---------------------------------------------------------------------------------------
   // request walker
 
   typedef struct packed {
-    logic                  load;
-    logic                  store;
-    logic                  packet;
-    logic [6:0]            payload;
-    logic [6:0]            seq;
-    logic [ENTRY_BITS-1:0] entry;
-    logic                  line_mode;
-    logic [39:0]           address;
-    logic [39:0]           last_address;
-    logic [5:0]            first_offset;
-    logic                  at_first;
-    logic [39:0]           step;
-    logic [39:0]           stride;
-    logic [9:0]            element;
-    logic [2:0]            field;
-    logic [8:0]            vstart;
-    logic [9:0]            element_last;
-    logic [2:0]            nf;
-    logic [1:0]            eew;
-    logic                  skip;
-    logic                  new_line;
-    vlsu_walk_t            walk;
-  } walker_t;
+    logic       at_first;
+    logic       new_line;
+    logic [9:0] element;
+    logic [2:0] field;
+  } position_t;
+
+  localparam position_t position_first = '{at_first: 1'b1, new_line: 1'b1, element: '0, field: '0};
 
   walker_t    w1;
-  walker_t    w1_start;
+  position_t  w1_position;
+  position_t  w1_position_next;
   walker_t    w1_next;
   logic       w1_valid;
   logic       w1_done;
@@ -257,34 +269,11 @@ module vlsu_line_gen
   logic [1:0] release_count;
   logic       load_space;
 
-  assign w1_start.load = kind_load & ~next_op.empty;
-  assign w1_start.store = kind_store & ~next_op.empty;
-  assign w1_start.packet = cmd.kind[1];
-  assign w1_start.payload = cmd.base[6:0];
-  assign w1_start.seq = cmd.seq;
-  assign w1_start.entry = next_op.entry;
-  assign w1_start.line_mode = ~cmd.strided;
-  assign w1_start.address = cmd.strided ? cmd.base : start_address;
-  assign w1_start.last_address = last_address;
-  assign w1_start.first_offset = start_address[5:0];
-  assign w1_start.at_first = 1'b1;
-  assign w1_start.step = element_step;
-  assign w1_start.stride = cmd.stride;
-  assign w1_start.element = '0;
-  assign w1_start.field = '0;
-  assign w1_start.vstart = cmd.vstart;
-  assign w1_start.element_last = cmd.vl - 10'd1;
-  assign w1_start.nf = cmd.nf;
-  assign w1_start.eew = cmd.eew;
-  assign w1_start.skip = cmd.strided & cmd.vstart != 9'd0;
-  assign w1_start.new_line = 1'b1;
-  assign w1_start.walk = walk_in;
-
   assign w1_data_op = w1.load | w1.store;
   assign w1_at_last_line = w1.address[39:6] == w1.last_address[39:6];
-  assign w1_last_access = w1.line_mode ? w1_at_last_line : w1.element == w1.element_last && w1.field == w1.nf;
+  assign w1_last_access = w1.line_mode ? w1_at_last_line : w1_position.element == w1.element_last && w1_position.field == w1.nf;
   assign w1_requesting = w1_valid & w1_data_op & (w1.store ? w1_started : 1'b1) &
-                         (w1.line_mode | (~w1.skip & w1.new_line));
+                         (w1.line_mode | (~w1.skip & w1_position.new_line));
   assign load_space = load_count != 8'd128;
 
   // A request asks to leave only when nothing but the mirror can hold it, so a high
@@ -293,7 +282,7 @@ module vlsu_line_gen
   assign compare_store = w1.store;
   assign compare_line = w1.address[39:6];
   assign compare_slot = load_pointer;
-  assign compare_first_byte = w1.line_mode && w1.at_first ? w1.first_offset : 6'd0;
+  assign compare_first_byte = w1.line_mode && w1_position.at_first ? w1.first_offset : 6'd0;
   assign compare_last_byte = w1.line_mode && w1_at_last_line ? w1.last_address[5:0] : 6'd63;
   assign w1_transfer = compare_valid & compare_ready;
 
@@ -315,7 +304,7 @@ module vlsu_line_gen
 
   assign request_load = w1_start.load;
   assign w1_free = ~w1_valid | w1_done;
-  assign w1_load = next_valid & w1_free & ~(request_load & load_queue_full);
+  assign w1_load = (buffer_valid | op_valid) & w1_free & ~(request_load & load_queue_full);
   assign w1_enable = w1_load | w1_skip_step | w1_step;
 
   // The skip phase steps over elements below vstart of a strided op.
@@ -323,32 +312,33 @@ module vlsu_line_gen
   logic [6:0]  w1_offset_sum;
   logic        w1_changed;
 
-  assign w1_operand = w1.skip ? w1.stride : (w1.field == w1.nf ? w1.step : 40'(4'd1 << w1.eew));
+  assign w1_operand = w1.skip ? w1.stride : (w1_position.field == w1.nf ? w1.step : 40'(4'd1 << w1.eew));
   assign w1_offset_sum = {1'b0, w1.address[5:0]} + {1'b0, w1_operand[5:0]};
 
   always_comb
-    if (w1.field != w1.nf)
+    if (w1_position.field != w1.nf)
       w1_changed = w1_offset_sum >= 7'd64;
     else
       w1_changed = w1_offset_sum < 7'd64 ? ~w1.walk.step_up_zero : ~w1.walk.step_up_ones;
 
   always_comb begin
     w1_next = w1;
+    w1_position_next = w1_position;
     if (w1.line_mode) begin
       w1_next.address = {w1.address[39:6] + 34'd1, 6'd0};
-      w1_next.at_first = 1'b0;
+      w1_position_next.at_first = 1'b0;
     end else if (w1.skip) begin
       w1_next.address = w1.address + w1.stride;
-      w1_next.element = w1.element + 10'd1;
-      w1_next.skip = w1.element + 10'd1 != 10'(w1.vstart);
+      w1_next.skip = w1_position.element + 10'd1 != 10'(w1.vstart);
+      w1_position_next.element = w1_position.element + 10'd1;
     end else begin
       w1_next.address = w1.address + w1_operand;
-      w1_next.new_line = w1_changed;
-      if (w1.field == w1.nf) begin
-        w1_next.field = '0;
-        w1_next.element = w1.element + 10'd1;
+      w1_position_next.new_line = w1_changed;
+      if (w1_position.field == w1.nf) begin
+        w1_position_next.field = '0;
+        w1_position_next.element = w1_position.element + 10'd1;
       end else begin
-        w1_next.field = w1.field + 3'd1;
+        w1_position_next.field = w1_position.field + 3'd1;
       end
     end
   end
@@ -360,8 +350,10 @@ module vlsu_line_gen
     .gated_clk(w1_clk)
   );
 
-  always_ff @(posedge w1_clk)
+  always_ff @(posedge w1_clk) begin
     w1 <= w1_load ? w1_start : w1_next;
+    w1_position <= w1_load ? position_first : w1_position_next;
+  end
 
   // walker state, store progress and the request limit
   assign loads_pending = ~load_queue_empty | w2_valid | l1_valid | loads_busy;
@@ -447,8 +439,8 @@ module vlsu_line_gen
   logic       load_push;
   logic       load_pop;
 
-  assign load_queue_in.walk = walk_in;
-  assign load_queue_in.seq = cmd.seq;
+  assign load_queue_in.walk = w1_start.walk;
+  assign load_queue_in.seq = w1_start.seq;
   assign load_queue_in.first_slot = load_pointer_next;
   assign load_push = w1_load & request_load;
   assign load_queue_full = load_queue_count == 5'(LOAD_OPS);
