@@ -366,8 +366,6 @@ module vlsu_line_gen
       w1_started <= 1'b0;
       w1_ready_lines <= '0;
       w1_read_pending <= 1'b0;
-      next_walk_seq <= '0;
-      limit <= '0;
     end else begin
       if (w1_load)
         w1_valid <= 1'b1;
@@ -379,17 +377,49 @@ module vlsu_line_gen
         w1_started <= 1'b1;
       w1_ready_lines <= w1_ready_lines + {6'b0, store_complete_count} - {7'b0, w1_store_read};
       w1_read_pending <= w1_store_read;
-      if (w1_done)
-        next_walk_seq <= w1.seq + 7'd1;
-      if (w1_done && w1.packet)
-        limit <= w1.payload;
     end
 
-  always_ff @(posedge clk)
-    if (w1_store_start)
-      w1_slot <= store_pointer;
-    else if (w1_transfer)
-      w1_slot <= w1_slot + 7'd1;
+  // sequence number after the last op, and the request limit
+  logic sequence_clk;
+  logic limit_clk;
+  logic slot_clk;
+
+  vlsu_clock_gate u_gate_sequence (
+    .clk(clk),
+    .enable(w1_done | reset),
+    .test_enable(scan_en),
+    .gated_clk(sequence_clk)
+  );
+
+  always_ff @(posedge sequence_clk)
+    if (reset)
+      next_walk_seq <= '0;
+    else
+      next_walk_seq <= w1.seq + 7'd1;
+
+  vlsu_clock_gate u_gate_limit (
+    .clk(clk),
+    .enable((w1_done & w1.packet) | reset),
+    .test_enable(scan_en),
+    .gated_clk(limit_clk)
+  );
+
+  always_ff @(posedge limit_clk)
+    if (reset)
+      limit <= '0;
+    else
+      limit <= w1.payload;
+
+  // slot of the store line in the walker
+  vlsu_clock_gate u_gate_slot (
+    .clk(clk),
+    .enable(w1_store_start | w1_transfer),
+    .test_enable(scan_en),
+    .gated_clk(slot_clk)
+  );
+
+  always_ff @(posedge slot_clk)
+    w1_slot <= w1_store_start ? store_pointer : w1_slot + 7'd1;
 
   assign walk_seq = w1_valid ? w1.seq : next_walk_seq;
   assign request_limit = limit;
@@ -543,13 +573,28 @@ module vlsu_line_gen
   assign l1_free = ~l1_valid | l1_advance;
   assign w2_go = w2_valid & w2_ready_a & w2_ready_b & l1_free;
 
-  always_ff @(posedge clk)
-    if (load_pop) begin
-      w2_slot <= load_head.first_slot;
-      w2_seq <= load_head.seq;
-    end else if (w2_go) begin
-      w2_slot <= w2_slot_a + {6'b0, w2_moves};
-    end
+  logic w2_slot_clk;
+  logic w2_seq_clk;
+
+  vlsu_clock_gate u_gate_w2_slot (
+    .clk(clk),
+    .enable(load_pop | w2_go),
+    .test_enable(scan_en),
+    .gated_clk(w2_slot_clk)
+  );
+
+  always_ff @(posedge w2_slot_clk)
+    w2_slot <= load_pop ? load_head.first_slot : w2_slot_a + {6'b0, w2_moves};
+
+  vlsu_clock_gate u_gate_w2_seq (
+    .clk(clk),
+    .enable(load_pop),
+    .test_enable(scan_en),
+    .gated_clk(w2_seq_clk)
+  );
+
+  always_ff @(posedge w2_seq_clk)
+    w2_seq <= load_head.seq;
 
   // access register, which drives the load bank read pins
   typedef struct packed {
