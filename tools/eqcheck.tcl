@@ -39,7 +39,15 @@ close $copy
 # hints from synthesis
 file copy build/synth/stages $inputs/stages
 
-# The functional mode holds scan_en low, where every SDFH takes its D input.
+# Where the reference holds x (undriven nets, indexes past an end, open cases), an x may
+# take either value in the netlist, as synthesis was free to choose.
+set findings [open $inputs/ref.findings]
+set open_values [lsearch -all -regexp [split [read $findings] \n] {^(x|undriven|full_case|parallel_case) }]
+close $findings
+set golden_x [expr {[llength $open_values] ? "dont_care" : "free"}]
+
+# The functional mode holds scan_en low, where every SDFH takes its D input. The reset is
+# held for four clocks, which clears both of its register stages and what they reset.
 set job [open $work/job.yaml w]
 puts $job "input_paths:"
 puts $job "  - \['in/ref.v', 'in/ref.v.boxes'\]"
@@ -48,9 +56,11 @@ puts $job "verilog_design1_top: 'vlsu'"
 puts $job "verilog_design2_top: 'vlsu'"
 puts $job "liberty_files: \[[join [lmap lib $libs { string cat ' $lib ' }] {, }]\]"
 puts $job "mode: replace"
-puts $job "golden_x: free"
+puts $job "golden_x: $golden_x"
 puts $job "coarse_cells: true"
 puts $job "clock: \['clk'\]"
+puts $job "reset: {rst_n: 0}"
+puts $job "reset_cycles: 4"
 puts $job "constants: {scan_en: 0}"
 puts $job "hints: \['in/stages'\]"
 puts $job "threads: $threads"
