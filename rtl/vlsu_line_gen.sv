@@ -357,7 +357,7 @@ module vlsu_line_gen
 
   // walker state, store progress and the request limit
   assign loads_pending = ~load_queue_empty | w2_valid | l1_valid | loads_busy;
-  assign w1_store_start = w1_valid & w1.store & ~w1_started & ~loads_pending & ~w3_valid;
+  assign w1_store_start = w1_valid & w1.store & ~w1_started & ~loads_pending;
   assign w1_store_read = w1_requesting & w1.store & ~line_valid & ~w1_read_pending & w1_ready_lines != 8'd0;
 
   always_ff @(posedge clk)
