@@ -16,8 +16,10 @@ close $file
 
 set summary [open $reports/6_placed_timing.txt w]
 puts $summary "mode func, corner SS, clocks ideal, parasitics from placement"
+puts $summary [format "setup_worst_slack_ps %.1f" [sta::worst_slack -max]]
 puts $summary [format "setup_wns_ps %.1f" [expr {min(0.0, [sta::worst_slack -max])}]]
 puts $summary [format "setup_tns_ps %.1f" [sta::total_negative_slack -max]]
+puts $summary [format "hold_worst_slack_ps %.1f" [sta::worst_slack -min]]
 puts $summary [format "hold_wns_ps %.1f" [expr {min(0.0, [sta::worst_slack -min])}]]
 puts $summary [format "hold_tns_ps %.1f" [sta::total_negative_slack -min]]
 
