@@ -232,8 +232,9 @@ In the register file, field f uses a register group that starts at register
 ``vreg + f * G``. G is 1 when ``nf`` is 0, and otherwise the smallest of 1, 2,
 4 and 8 that holds ``vl * size`` bytes. Element i of a field lies at byte
 ``i * size`` of its group, which is register ``i * size / 64`` of the group at
-byte ``i * size mod 64``. Vector issue keeps ``fields * G`` at or below 8 and
-the groups within registers 0 to 31.
+byte ``i * size mod 64``. Vector issue keeps ``vl * size`` at or below 512
+bytes for an op without segments, ``fields * G`` at or below 8 for a segment
+op, and the groups within registers 0 to 31.
 
 An op with ``vl`` of 0, or with ``vstart`` at or above ``vl``, touches no
 memory and no register and completes with ``vi_done``.
@@ -296,8 +297,8 @@ completions between ops is free. An op completes:
 Register file port
 ------------------
 
-Load data leaves on ``rf_wr`` in element order within an op, and ops in
-program order. A unit-stride op without segments writes whole halves, 32
+Load data leaves on ``rf_wr`` in element order within an op, the fields of
+one element in field order, and ops in program order. A unit-stride op without segments writes whole halves, 32
 bytes a cycle, with ``rf_wr_be`` set on the bytes of active elements. Any
 other load writes one field of one element a cycle, with ``rf_wr_be`` set on
 that element's bytes only. No write has an empty ``rf_wr_be``. The outputs
@@ -305,8 +306,10 @@ hold while ``rf_wr_valid`` is high and ``rf_wr_ready`` is low.
 
 Store data is read by ``rf_rd`` requests in program order. A request names
 a half that holds active elements of the op. A unit-stride store without
-segments reads each such half once, and any other store reads a half once
-for each element field that it takes from it. The register file
+segments reads each such half once in order, and any other store reads a
+half once for each element field that it takes from it, in element order
+and then field order. ``rf_rd_vreg`` and ``rf_rd_half`` hold while
+``rf_rd_valid`` is high and ``rf_rd_ready`` is low. The register file
 answers each accepted request with one ``rf_rsp_valid`` cycle, in request
 order, at least one cycle after the request and at any later time. The block
 never has more requests outstanding than it can hold responses for, so
@@ -322,7 +325,12 @@ tag. Responses may come in any order, but the L2 performs requests to one
 line in the order it accepted them.
 
 Line requests leave in program order of their ops, and within an op in
-element order, so a younger op always sees an older op's writes. The number
+element order, so a younger op always sees an older op's writes. A
+unit-stride op requests each line from its first to its last active byte
+once, in address order. Any other op requests a line at every element field
+whose line differs from that of the field before it, in element order and
+then field order, so a line that the op leaves and comes back to is
+requested again. The number
 of requests accepted and not yet answered never exceeds the L2 request limit.
 
 Tags are ``{write, slot}`` with a 7-bit line slot. A tag is not reused until
@@ -368,9 +376,9 @@ cycle n:
   by cycle n,
 * it does not stall if every older op and packet has completed by cycle n - 1,
 * it does not stall if every older op and packet was taken on the command
-  port by cycle n - 8 with at most three ops and packets outstanding, and no
-  older op that conflicts with it took its last L2 response later than cycle
-  n - 6.
+  port by cycle n - 8, at most three ops and packets of any age were taken
+  and not completed in every cycle from n - 8 to n + 1, and no older op that
+  conflicts with it took its last L2 response later than cycle n - 6.
 
 A scalar load never waits for an older vector load, and a vector op never
 waits for an older scalar load.
@@ -398,7 +406,9 @@ Reset
 
 ``rst_n`` is registered and passed through a second register inside the
 block, so it acts two edges late. All block state is cleared by the reset,
-and the block comes out of it empty, with the L2 request limit at 128.
+and the block comes out of it empty, with the L2 request limit at 128. It
+then expects sequence number 0 next, and vector issue restarts its numbering
+at 0.
 
 .. list-table::
    :header-rows: 1
