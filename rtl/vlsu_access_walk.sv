@@ -1,9 +1,8 @@
-// Access walker: steps through the register-file accesses of one op in element order.
-// A unit-stride op without segments is walked in halves of 32 register bytes, any other op one
-// element field at a time. For each access we give the crossbar rotation, the register bytes
-// from low to high, and how the access sits on lines: whether it has bytes in the current line
-// (a_active) and in the next (spans_two), and whether the following access starts further on
-// (moves). Only line offsets are kept, so the walker never needs the full address.
+// Access walker: steps through the register-file accesses of one op in element order, in halves
+// of 32 register bytes for a unit-stride op without segments and one element field at a time
+// otherwise. For each access we give the crossbar rotation, the register bytes from low to
+// high, and whether the access has bytes in the current line, in the next, and whether the
+// following access starts further on. Only line offsets are kept, never the full address.
 module vlsu_access_walk
   import vlsu_pkg::*;
 (

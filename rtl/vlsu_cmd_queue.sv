@@ -68,7 +68,7 @@ module vlsu_cmd_queue
   assign incoming.nf = vi_cmd_nf;
   assign incoming.vreg = vi_cmd_vreg;
 
-  // entries, written straight from the pins
+  // entries written from the pins
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
     logic entry_clk;
 

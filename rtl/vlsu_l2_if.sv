@@ -1,10 +1,8 @@
-// L2 link of the vector load-store unit.
-// Line requests from the line generator leave through a request register with a skid buffer, so
-// l2_req_ready drives only those two. Responses enter through a response register with its own
-// skid buffer, because a fill must wait while the mirror writes a forwarding record. For every
-// slot we keep the range table entry that owns it, and for every entry its count of requests not
-// yet answered and a flag for its last request, which together say when the op leaves flight.
-// After reset, responses are taken and dropped until l2_idle is seen, and no request leaves.
+// L2 link: request and response registers, each with a skid buffer, so that l2_req_ready drives
+// only the request side and a fill can wait while the mirror writes a forwarding record. For
+// every slot we keep the owning range table entry, and for every entry its unanswered requests
+// and a last-request flag, which say when the op leaves flight. After reset, responses are
+// dropped and requests held until l2_idle has been seen.
 module vlsu_l2_if
   import vlsu_pkg::*;
 #(
@@ -46,7 +44,7 @@ module vlsu_l2_if
   input  logic [511:0]          l2_rsp_data,
   input  logic                  l2_idle,
 
-  // fills into the load buffer, acknowledgements to the store buffer
+  // fills and acknowledgements
   output logic                  fill_valid,
   output logic [6:0]            fill_slot,
   output logic [511:0]          fill_data,
@@ -224,7 +222,7 @@ module vlsu_l2_if
   assign ack_slot = response.slot;
 
   // ---------------------------------------------------------------------------------------
-  // owner entry of every slot, indexed by {write, slot}
+  // owner entry of every tag
 
   logic [ENTRY_BITS-1:0] owner [2*SLOTS];
   logic [ENTRY_BITS-1:0] response_owner;
@@ -250,7 +248,7 @@ module vlsu_l2_if
   assign response_owner = owner[{response.tag_write, response.slot}];
 
   // ---------------------------------------------------------------------------------------
-  // requests outstanding, per entry and in all
+  // outstanding requests
 
   logic [7:0]               pending [RANGE_ENTRIES];
   logic [RANGE_ENTRIES-1:0] last_request;

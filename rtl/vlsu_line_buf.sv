@@ -1,10 +1,8 @@
 // Line buffer: eight banks of 128 rows, word w of a line in bank w at the row of its slot.
-// The load instance takes fills from the L2 link and forwarding records from the mirror, and
-// keeps a filled flag per slot until the line generator releases it. The store instance takes
-// aligned register data with byte enables, gathers the byte mask of the line being written, and
-// on completion marks a full line with a flag or keeps a partial line's mask in a pool of 16.
-// Lines complete and leave in the same order, so the pool is a FIFO. The store instance also
-// holds the line read register that feeds the L2 write.
+// The load instance writes fills and forwarding records and keeps a filled flag per slot. The
+// store instance writes aligned register data, gathers the open line's byte mask, and on
+// completion marks a full line with a flag or keeps a partial mask in a FIFO pool of 16, since
+// lines complete and leave in the same order. It also holds the line read register for L2.
 module vlsu_line_buf
   import vlsu_pkg::*;
 #(
@@ -19,7 +17,7 @@ module vlsu_line_buf
   input  logic [7:0][6:0]       read_row,
   output logic [7:0][63:0]      read_data,
 
-  // load instance: fills, forwarding records, releases
+  // load instance
   input  logic                  fill_valid,
   input  logic [6:0]            fill_slot,
   input  logic [511:0]          fill_data,
@@ -32,7 +30,7 @@ module vlsu_line_buf
   input  logic [6:0]            release_slot,
   output logic [SLOTS-1:0]      slot_filled,
 
-  // store instance: aligned writes and line completion
+  // store instance: writes
   input  logic                  write_valid,
   output logic                  write_ready,
   input  logic [6:0]            write_slot,
@@ -43,14 +41,14 @@ module vlsu_line_buf
   input  logic                  write_complete_b,
   output logic [1:0]            complete_count,
 
-  // store instance: slot allocation and acknowledgement
+  // store instance: slots
   input  logic [1:0]            alloc_count,
   input  logic [6:0]            alloc_slot,
   input  logic                  ack_valid,
   input  logic [6:0]            ack_slot,
   output logic [SLOTS-1:0]      slot_busy,
 
-  // store instance: line read register
+  // store instance: line read
   output logic                  line_valid,
   output logic [511:0]          line_data,
   output logic [63:0]           line_be,

@@ -1,10 +1,8 @@
-// Line generator: turns ops into line requests and register-file accesses.
-// The request walker takes ops in program order. For a load it sends one line read a cycle,
-// each into the next load slot, and queues the op for the load walker, which reads the banks
-// once the slots are filled. For a store it starts the store walker, which reads the registers
-// and allocates store slots, and sends each line write once the store buffer reports the line
-// complete. Empty ops complete at once, and a packet sets the L2 request limit once every older
-// line request has been accepted. Slots of both buffers are allocated as rings in line order.
+// Line generator: turns ops into line requests and register-file accesses, in program order.
+// For a load, the request walker sends one line read a cycle into consecutive load slots and
+// queues the op for the load walker, which reads the banks once the slots are filled. For a
+// store, it starts the store walker, which reads the registers into consecutive store slots,
+// and sends each line write once the line is complete. Empty ops and packets complete here.
 module vlsu_line_gen
   import vlsu_pkg::*;
 #(
@@ -84,7 +82,7 @@ module vlsu_line_gen
   output logic                    read_half,
   output logic [CONTEXT_BITS-1:0] read_context,
 
-  // completion of empty ops and packets
+  // empty op completion
   output logic                    empty_done_valid,
   input  logic                    empty_done_ready,
   output logic [6:0]              empty_done_seq
@@ -93,7 +91,7 @@ module vlsu_line_gen
   localparam int LOAD_OPS = 16;
 
   // ---------------------------------------------------------------------------------------
-  // ops as the request walker takes them
+  // prepared ops
 
   typedef struct packed {
     logic                  load;
@@ -297,7 +295,7 @@ module vlsu_line_gen
   assign w1_step = w1_valid & w1_data_op & (w1.store ? w1_started : 1'b1) & ~w1.skip &
                    (w1_requesting ? w1_transfer : 1'b1);
 
-  // Empty ops and packets complete here; a packet also waits for older requests to leave.
+  // Empty ops and packets complete here. A packet first waits for every older request to leave.
   assign empty_done_valid = w1_valid & ~w1_data_op & (~w1.packet | request_idle);
   assign empty_done_seq = w1.seq;
   assign w1_done = (w1_step & w1_last_access) | (empty_done_valid & empty_done_ready);
@@ -355,7 +353,7 @@ module vlsu_line_gen
     w1_position <= w1_load ? position_first : w1_position_next;
   end
 
-  // walker state, store progress and the request limit
+  // walker state and store progress
   assign loads_pending = ~load_queue_empty | w2_valid | l1_valid | loads_busy;
   assign w1_store_start = w1_valid & w1.store & ~w1_started & ~loads_pending;
   assign w1_store_read = w1_requesting & w1.store & ~line_valid & ~w1_read_pending & w1_ready_lines != 8'd0;
@@ -379,7 +377,7 @@ module vlsu_line_gen
       w1_read_pending <= w1_store_read;
     end
 
-  // sequence number after the last op, and the request limit
+  // next sequence number and limit
   logic sequence_clk;
   logic limit_clk;
   logic slot_clk;
@@ -410,7 +408,7 @@ module vlsu_line_gen
     else
       limit <= w1.payload;
 
-  // slot of the store line in the walker
+  // store line slot
   vlsu_clock_gate u_gate_slot (
     .clk(clk),
     .enable(w1_store_start | w1_transfer),
@@ -452,7 +450,7 @@ module vlsu_line_gen
     end
 
   // ---------------------------------------------------------------------------------------
-  // queue of load ops for the load walker
+  // load op queue
 
   typedef struct packed {
     vlsu_walk_t walk;
@@ -596,7 +594,7 @@ module vlsu_line_gen
   always_ff @(posedge w2_seq_clk)
     w2_seq <= load_head.seq;
 
-  // access register, which drives the load bank read pins
+  // access register
   typedef struct packed {
     logic [7:0] read;
     logic [7:0] second;
@@ -724,7 +722,7 @@ module vlsu_line_gen
     .moves(w3_moves)
   );
 
-  // A new first line takes the slot at the pointer; a first line already held is the last
+  // A new first line takes the slot at the pointer, and a first line already held is the last
   // slot taken, so the second line is always the slot after the first.
   assign w3_new_a = w3_a_active & ~w3_a_allocated;
   assign w3_need = {1'b0, w3_new_a} + {1'b0, w3_spans_two};

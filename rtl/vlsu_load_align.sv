@@ -8,7 +8,7 @@ module vlsu_load_align (
   input  logic                reset,
   input  logic                scan_en,
 
-  // one access a cycle from the line generator, read from the banks when taken
+  // accesses from the line generator
   input  logic                access_valid,
   output logic                access_ready,
   input  logic [5:0]          access_rotate,
@@ -21,7 +21,7 @@ module vlsu_load_align (
   input  logic [7:0][63:0]    bank_data,
   output logic                busy,
 
-  // to the write register of the register file port
+  // register file writes
   output logic                write_valid,
   input  logic                write_ready,
   output logic [4:0]          write_vreg,
@@ -80,7 +80,7 @@ module vlsu_load_align (
         word_valid <= read_valid;
     end
 
-  // control of the read in flight, whose data waits in the bank outputs
+  // read in flight
   vlsu_clock_gate u_gate_read (
     .clk(clk),
     .enable(access_valid & access_ready),

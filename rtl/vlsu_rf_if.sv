@@ -1,9 +1,7 @@
-// Register file port of the vector load-store unit.
-// Load data from the load align goes out through a write register with a skid buffer, so that
-// rf_wr_ready drives only those two. Store reads leave through a request register with its own
-// skid buffer, and a read is issued only while the response buffer has a free entry for it, so
-// the responses, which are never refused, always have room. We also merge load, store and empty
-// completions onto vi_done here, one a cycle, loads first.
+// Register file port: load writes leave through a write register and skid buffer, so that
+// rf_wr_ready drives only those two, and store reads through a request register and skid buffer.
+// A read is issued only while the response buffer has an entry for it, so the responses, which
+// are never refused, always have room. Completions are merged onto vi_done here, loads first.
 module vlsu_rf_if
   import vlsu_pkg::*;
 #(
@@ -224,7 +222,7 @@ module vlsu_rf_if
   assign rf_rd_half = read_out.half;
 
   // ---------------------------------------------------------------------------------------
-  // response buffer, written at the pins, with the context of each read beside it
+  // response buffer and read contexts
 
   response_t               response_in;
   response_t               response_entry [CREDITS];

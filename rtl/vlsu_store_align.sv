@@ -8,7 +8,7 @@ module vlsu_store_align (
   input  logic               reset,
   input  logic               scan_en,
 
-  // register data with the access that asked for it
+  // register data and context
   input  logic               response_valid,
   output logic               response_ready,
   input  logic [255:0]       response_data,
@@ -21,7 +21,7 @@ module vlsu_store_align (
   input  logic               response_complete_a,
   input  logic               response_complete_b,
 
-  // bank writes into the store buffer
+  // store bank writes
   output logic               write_valid,
   input  logic               write_ready,
   output logic [6:0]         write_slot,
