@@ -39,12 +39,15 @@ set flop_count [llength $flops]
 
 # Chain i takes the slice of the die whose scan_in pin lies furthest left among those not
 # yet served, so that the chains fan out from their pins on the north edge.
-set order [lsort -integer -index 1 [lmap i [lsearch -all [lrepeat $chain_count x] x] {
-    list $i [lindex [[$block findBTerm scan_in\[$i\]] getFirstPinLocation] 1]
-}]]
+set order {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    lassign [[$block findBTerm scan_in\[$chain\]] getFirstPinLocation] placed x y
+    lappend order [list $chain $x]
+}
+set order [lsort -integer -index 1 $order]
 set flops [lsort -integer -index 0 $flops]
 set start 0
-foreach slot [lsearch -all [lrepeat $chain_count x] x] {
+for {set slot 0} {$slot < $chain_count} {incr slot} {
     set chain [lindex $order $slot 0]
     set length [expr {$flop_count / $chain_count + ($slot < $flop_count % $chain_count)}]
     set slice [lrange $flops $start [expr {$start + $length - 1}]]
@@ -58,7 +61,10 @@ foreach slot [lsearch -all [lrepeat $chain_count x] x] {
     foreach flop [concat $down $up] {
         set inst [lindex $flop 2]
         [$inst findITerm SI] connect $net
-        set net [[$inst findITerm QN] getNet]
+        set output [$inst findITerm QN]
+        # a kept register that nothing reads has an open output
+        if {[$output getNet] eq "NULL"} { $output connect [odb::dbNet_create $block [$inst getName]_scan] }
+        set net [$output getNet]
     }
 
     # The chain's last flop drives scan_out in place of the constant that held it low.
