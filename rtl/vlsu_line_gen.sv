@@ -122,6 +122,7 @@ module vlsu_line_gen
   logic       buffer_clk;
   logic       request_load;
   logic       w1_free;
+  logic       w1_load;
 
   vlsu_cmd_t   cmd;
   logic [3:0]  fields;
@@ -234,7 +235,6 @@ module vlsu_line_gen
   walker_t    w1_next;
   logic       w1_valid;
   logic       w1_done;
-  logic       w1_load;
   logic       w1_clk;
   logic       w1_enable;
   logic       w1_data_op;
