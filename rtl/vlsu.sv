@@ -2,7 +2,7 @@
 module vlsu
   import vlsu_pkg::*;
 #(
-  parameter int RANGE_ENTRIES = 12
+  parameter int RANGE_ENTRIES = 16
 ) (
   input  logic         clk,
   input  logic         rst_n,
