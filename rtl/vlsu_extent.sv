@@ -1,7 +1,7 @@
 // Extent stage: byte extent of each op, range table write and the next-extent pointer.
-// The first stage multiplies vl - 1 by the effective stride at the head of the command queue,
-// and the second adds the base and the last field's bytes, turns the result into first and
-// last lines, writes the range table and hands the op to the line generator. Ops and packets
+// The first stage reduces the product of vl - 1 and the stride, the base and the last field's
+// bytes to two rows at the head of the command queue. The second adds them, turns the ends
+// into lines, writes the range table and hands the op to the line generator. Ops and packets
 // leave the second stage in program order, and the pointer moves with each of them.
 module vlsu_extent
   import vlsu_pkg::*;
@@ -36,43 +36,107 @@ module vlsu_extent
   output logic                  op_empty
 );
 
-  // The product of vl - 1 (at most 511) and a 40-bit signed stride needs 49 bits, and the
-  // extent ends are kept in 51 bits so that both ends of the 40-bit space show as a carry.
-  localparam int PRODUCT_BITS = 49;
-  localparam int END_BITS = 51;
+  // The extent is worked out modulo 2^49, which holds the product of vl - 1 (at most 511)
+  // and a 40-bit signed stride. Both ends then lie in the 40-bit space exactly when their
+  // bits 48 to 40 are zero.
+  localparam int SUM_BITS = 49;
+
+  typedef logic [SUM_BITS-1:0] row_t;
+
+  // carry-save adder of three rows
+  function automatic row_t sum_of(input row_t a, input row_t b, input row_t c);
+    return a ^ b ^ c;
+  endfunction
+
+  function automatic row_t carry_of(input row_t a, input row_t b, input row_t c);
+    return ((a & b) | (a & c) | (b & c)) << 1;
+  endfunction
 
   typedef struct packed {
-    vlsu_cmd_t                 cmd;
-    logic                      empty;
-    logic [PRODUCT_BITS-1:0]   product;
+    vlsu_cmd_t            cmd;
+    logic                 empty;
+    logic                 negative;
+    logic [5:0]           tail;
+    row_t                 far_sum;
+    logic [SUM_BITS-1:1]  far_carry;
   } stage_t;
 
   // ---------------------------------------------------------------------------------------
-  // first stage: product at the queue head
+  // first stage: far end in carry-save form
 
-  logic [8:0]              count;
-  logic signed [PRODUCT_BITS-1:0] product_in;
-  logic [3:0]              fields;
-  logic [6:0]              field_bytes;
-  logic [39:0]             stride;
-  logic                    empty_in;
-  stage_t                  stage_in;
-  stage_t                  stage;
-  logic                    stage_valid;
-  logic                    stage_moves;
-  logic                    take;
-  logic                    stage_clk;
+  // The far end lies (vl - 1) * stride from the base: below it for a negative stride, where
+  // it is the low end, and above it otherwise, where it also takes the last field's bytes.
+  // The stride of a unit-stride op is the segment size. We reduce the nine partial products,
+  // the base and the tail to two rows here and add them in the second stage.
+  logic [3:0]  fields;
+  logic [6:0]  field_bytes;
+  logic [8:0]  count;
+  logic [39:0] stride;
+  logic [5:0]  tail;
+  logic        negative;
+  row_t        rows [11];
+  row_t        level1 [8];
+  row_t        level2 [6];
+  row_t        level3 [4];
+  row_t        level4 [3];
+  stage_t      stage_in;
+  stage_t      stage;
+  logic        stage_valid;
+  logic        stage_moves;
+  logic        take;
+  logic        stage_clk;
 
   assign fields = {1'b0, queue_cmd.nf} + 4'd1;
   assign field_bytes = 7'(fields) << queue_cmd.eew;
   assign count = 9'(queue_cmd.vl - 10'd1);
   assign stride = queue_cmd.strided ? queue_cmd.stride : 40'(field_bytes);
-  assign empty_in = queue_cmd.kind[1] | queue_cmd.vl == 10'd0 | {1'b0, queue_cmd.vstart} >= queue_cmd.vl;
+  assign tail = 6'(field_bytes - 7'd1);
+  assign negative = queue_cmd.strided & queue_cmd.stride[39] & queue_cmd.vl != 10'd1;
+
+  for (genvar i = 0; i < 9; i++) begin : g_partial
+    assign rows[i] = count[i] ? row_t'($signed(stride)) << i : '0;
+  end
+
+  assign rows[9] = row_t'(queue_cmd.base);
+  assign rows[10] = {43'd0, negative ? 6'd0 : tail};
+
+  for (genvar i = 0; i < 3; i++) begin : g_level1
+    assign level1[2*i] = sum_of(rows[3*i], rows[3*i+1], rows[3*i+2]);
+    assign level1[2*i+1] = carry_of(rows[3*i], rows[3*i+1], rows[3*i+2]);
+  end
+
+  assign level1[6] = rows[9];
+  assign level1[7] = rows[10];
+
+  for (genvar i = 0; i < 2; i++) begin : g_level2
+    assign level2[2*i] = sum_of(level1[3*i], level1[3*i+1], level1[3*i+2]);
+    assign level2[2*i+1] = carry_of(level1[3*i], level1[3*i+1], level1[3*i+2]);
+  end
+
+  assign level2[4] = level1[6];
+  assign level2[5] = level1[7];
+
+  for (genvar i = 0; i < 2; i++) begin : g_level3
+    assign level3[2*i] = sum_of(level2[3*i], level2[3*i+1], level2[3*i+2]);
+    assign level3[2*i+1] = carry_of(level2[3*i], level2[3*i+1], level2[3*i+2]);
+  end
+
+  assign level4[0] = sum_of(level3[0], level3[1], level3[2]);
+  assign level4[1] = carry_of(level3[0], level3[1], level3[2]);
+  assign level4[2] = level3[3];
+
+  // Bit 0 of a carry row is always zero and is not kept.
+  // verilator lint_off UNUSEDSIGNAL
+  row_t far_carry;
+  // verilator lint_on UNUSEDSIGNAL
 
   assign stage_in.cmd = queue_cmd;
-  assign stage_in.empty = empty_in;
-  assign product_in = $signed({1'b0, count}) * $signed(stride);
-  assign stage_in.product = product_in;
+  assign stage_in.empty = queue_cmd.kind[1] | queue_cmd.vl == 10'd0 | {1'b0, queue_cmd.vstart} >= queue_cmd.vl;
+  assign stage_in.negative = negative;
+  assign stage_in.tail = tail;
+  assign stage_in.far_sum = sum_of(level4[0], level4[1], level4[2]);
+  assign far_carry = carry_of(level4[0], level4[1], level4[2]);
+  assign stage_in.far_carry = far_carry[SUM_BITS-1:1];
 
   assign queue_ready = ~stage_valid | stage_moves;
   assign take = queue_valid & queue_ready;
@@ -96,35 +160,37 @@ module vlsu_extent
   // ---------------------------------------------------------------------------------------
   // second stage: extent ends and lines
 
-  logic signed [END_BITS-1:0] product;
-  logic signed [END_BITS-1:0] base;
-  logic signed [END_BITS-1:0] tail;
-  logic signed [END_BITS-1:0] low;
-  // Only the line of the last byte is kept.
+  // Only the lines of the two ends are kept.
   // verilator lint_off UNUSEDSIGNAL
-  logic signed [END_BITS-1:0] high;
+  logic [40:0] far_end;
+  logic [40:0] near_end;
   // verilator lint_on UNUSEDSIGNAL
-  logic [6:0]                 tail_bytes;
-  logic                       negative;
-  logic                       wraps;
-  logic [3:0]                 stage_fields;
+  logic [33:0] far_line;
+  logic [33:0] near_line;
+  logic [8:0]  upper_sum;
+  logic [8:1]  upper_carry;
+  logic [8:0]  upper_in;
+  logic        far_inside;
+  logic        wraps;
 
-  assign stage_fields = {1'b0, stage.cmd.nf} + 4'd1;
-  assign product = END_BITS'($signed(stage.product));
-  assign base = END_BITS'(stage.cmd.base);
-  assign tail_bytes = (7'(stage_fields) << stage.cmd.eew) - 7'd1;
-  assign tail = END_BITS'(tail_bytes);
-  assign negative = stage.product[PRODUCT_BITS-1];
+  assign far_end = 41'(stage.far_sum[39:0]) + 41'({stage.far_carry[39:1], 1'b0});
+  assign near_end = 41'(stage.cmd.base) + 41'(stage.negative ? stage.tail : 6'd0);
+  assign far_line = far_end[39:6];
+  assign near_line = near_end[39:6];
 
-  // A negative stride reaches down from element 0, a positive one up from it.
-  assign low = negative ? base + product : base;
-  assign high = negative ? base + tail : base + product + tail;
-  assign wraps = low[END_BITS-1] | (|high[END_BITS-1:40]);
+  // The upper nine bits of the far end are zero exactly when each sum bit there equals the
+  // carry that a zero result would need, which is the OR of the bits below it. Only the
+  // carry out of bit 39 waits for the adder.
+  assign upper_sum = stage.far_sum[48:40] ^ stage.far_carry[48:40];
+  assign upper_carry = stage.far_sum[47:40] | stage.far_carry[47:40];
+  assign upper_in = {upper_carry, far_end[40]};
+  assign far_inside = upper_sum == upper_in;
+  assign wraps = ~far_inside | near_end[40];
 
   assign table_write_seq = stage.cmd.seq;
   assign table_write_store = stage.cmd.kind == KIND_STORE;
-  assign table_write_first = wraps ? '0 : low[39:6];
-  assign table_write_last = wraps ? '1 : high[39:6];
+  assign table_write_first = wraps ? '0 : (stage.negative ? far_line : near_line);
+  assign table_write_last = wraps ? '1 : (stage.negative ? near_line : far_line);
 
   // An op with an active element moves only with a free table entry, and every op and
   // packet only when the handoff register is free.

@@ -333,6 +333,7 @@ module vlsu_mirror
 
   logic [RECORDS-1:0]       record_write;
   logic [RECORDS-1:0]       forward_pick;
+  logic [RECORDS-1:0]       written;
   logic [RECORDS-1:0][2:0]  record_word;
   logic [RECORDS-1:0][63:0] record_data;
   logic [RECORDS-1:0][7:0]  record_be;
@@ -341,7 +342,8 @@ module vlsu_mirror
   assign forward_pick = armed & (~armed + RECORDS'(1));
 
   // A record is prepared while its read waits, taken with the read, armed by the fill of
-  // its slot, and freed when it is written into the load banks.
+  // its slot, moved to the forward register, and freed in the cycle that register writes
+  // it into the load banks. It names its slot until then.
   for (genvar r = 0; r < RECORDS; r++) begin : g_record
     logic record_clk;
 
@@ -350,14 +352,10 @@ module vlsu_mirror
         busy[r] <= 1'b0;
         taken[r] <= 1'b0;
         armed[r] <= 1'b0;
-      end else if (forward_pick[r]) begin
-        busy[r] <= 1'b0;
-        taken[r] <= 1'b0;
-        armed[r] <= 1'b0;
       end else begin
-        busy[r] <= busy[r] | record_write[r];
-        taken[r] <= taken[r] | (load_transfer & (busy[r] | record_write[r]));
-        armed[r] <= armed[r] | (taken[r] & fill_valid & fill_slot == record_slot[r]);
+        busy[r] <= (busy[r] | record_write[r]) & ~written[r];
+        taken[r] <= (taken[r] | (load_transfer & (busy[r] | record_write[r]))) & ~written[r];
+        armed[r] <= (armed[r] | (taken[r] & fill_valid & fill_slot == record_slot[r])) & ~forward_pick[r];
       end
 
     vlsu_clock_gate u_gate (
@@ -388,22 +386,52 @@ module vlsu_mirror
   assign record_valid = taken;
 
   // ---------------------------------------------------------------------------------------
-  // forward write, one armed record a cycle
+  // forward register, one record a cycle
+
+  // The load banks lie across the block, so the record goes through a register before it
+  // drives their write pins.
+  logic [RECORDS-1:0] forward_record;
+  logic [6:0]         pick_slot;
+  logic [2:0]         pick_word;
+  logic [63:0]        pick_data;
+  logic [7:0]         pick_be;
+  logic               forward_clk;
 
   always_comb begin
-    forward_slot = '0;
-    forward_word = '0;
-    forward_data = '0;
-    forward_be = '0;
+    pick_slot = '0;
+    pick_word = '0;
+    pick_data = '0;
+    pick_be = '0;
     for (int r = 0; r < RECORDS; r++)
       if (forward_pick[r]) begin
-        forward_slot = record_slot[r];
-        forward_word = record_word[r];
-        forward_data = record_data[r];
-        forward_be = record_be[r];
+        pick_slot = record_slot[r];
+        pick_word = record_word[r];
+        pick_data = record_data[r];
+        pick_be = record_be[r];
       end
   end
 
-  assign forward_valid = |armed;
+  assign written = forward_valid ? forward_record : '0;
+
+  always_ff @(posedge clk)
+    if (reset)
+      forward_valid <= 1'b0;
+    else
+      forward_valid <= |armed;
+
+  vlsu_clock_gate u_gate_forward (
+    .clk(clk),
+    .enable(|armed),
+    .test_enable(scan_en),
+    .gated_clk(forward_clk)
+  );
+
+  always_ff @(posedge forward_clk) begin
+    forward_record <= forward_pick;
+    forward_slot <= pick_slot;
+    forward_word <= pick_word;
+    forward_data <= pick_data;
+    forward_be <= pick_be;
+  end
 
 endmodule

@@ -49,6 +49,25 @@ module vlsu_order
   localparam int GROUP_SIZE = 4;
   localparam int GROUPS = (RANGE_ENTRIES + GROUP_SIZE - 1) / GROUP_SIZE;
 
+  // Line compare as a balanced tree of greater and equal terms, six levels for up to 64
+  // bits. We spell it out so that C2 keeps its depth when the compare is widened.
+  function automatic logic at_most(input logic [LINE_BITS-1:0] low, input logic [LINE_BITS-1:0] high);
+    logic [63:0] greater;
+    logic [63:0] equal;
+    greater = '0;
+    equal = '1;
+    for (int i = 0; i < LINE_BITS; i++) begin
+      greater[i] = low[i] & ~high[i];
+      equal[i] = low[i] ~^ high[i];
+    end
+    for (int step = 1; step < 64; step = step * 2)
+      for (int i = 0; i < 64; i = i + 2 * step) begin
+        greater[i] = greater[i + step] | (equal[i + step] & greater[i]);
+        equal[i] = equal[i + step] & equal[i];
+      end
+    return ~greater[0];
+  endfunction
+
   // ---------------------------------------------------------------------------------------
   // range table
 
@@ -264,7 +283,7 @@ module vlsu_order
 
     for (genvar i = 0; i < SIZE; i++) begin : g_compare
       assign hit[i] = inflight[LOW + i] & group_mask[i] &
-                      (first[LOW + i] <= line) & (line <= last[LOW + i]);
+                      at_most(first[LOW + i], line) & at_most(line, last[LOW + i]);
     end
 
     assign group_hit[g] = |hit;
