@@ -13,7 +13,9 @@ Every unit runs on ``clk``. ``reset`` is the second stage of the reset
 registers in the top, active high and synchronous. ``port_open`` is a
 register in the top that is high exactly when neither reset stage is
 asserted, and every unit that drives a handshake output at the block's
-ports ANDs it in and uses the gated value for its own transfer logic.
+ports ANDs it in and uses the gated value for its own transfer logic. The
+ordering unit and the mirror get a second copy of the register, placed at the
+west edge, which also drives ``sc_ready``.
 ``scan_en`` goes to the ``test_enable`` pin of every clock gate.
 
 A handshake inside the block is ``*_valid`` and ``*_ready``, with the

@@ -87,8 +87,8 @@ module vlsu
   logic scalar_open;
 
   // Every handshake output is gated by port_open, which falls with the first reset stage and
-  // rises only after the second has released. sc_ready has its own copy at the west edge,
-  // because port_open fans out to every unit.
+  // rises only after the second has released. The scalar port has its own copy at the west
+  // edge, because port_open fans out to every unit and the sc_ budgets are the shortest.
   always_ff @(posedge clk) begin
     reset_first <= ~rst_n;
     reset <= reset_first;
@@ -181,7 +181,7 @@ module vlsu
   ) u_order (
     .clk(clk),
     .reset(reset),
-    .port_open(port_open),
+    .port_open(scalar_open),
     .scan_en(scan_en),
     .table_write_valid(table_write_valid),
     .table_write_ready(table_write_ready),
@@ -230,7 +230,7 @@ module vlsu
   vlsu_mirror u_mirror (
     .clk(clk),
     .reset(reset),
-    .port_open(port_open),
+    .port_open(scalar_open),
     .scan_en(scan_en),
     .sc_sb_alloc_valid(sc_sb_alloc_valid),
     .sc_sb_alloc_idx(sc_sb_alloc_idx),
