@@ -309,7 +309,15 @@ a half that holds active elements of the op. A unit-stride store without
 segments reads each such half once in order, and any other store reads a
 half once for each element field that it takes from it, in element order
 and then field order. ``rf_rd_vreg`` and ``rf_rd_half`` hold while
-``rf_rd_valid`` is high and ``rf_rd_ready`` is low. The register file
+``rf_rd_valid`` is high and ``rf_rd_ready`` is low.
+
+Register reads and writes of different ops take effect in program order. A
+store's first ``rf_rd`` request leaves only after every older load's last
+``rf_wr`` has been accepted, and a load writes only after every older
+store's reads have been answered. Vector issue therefore needs no register
+interlock between the ops that it sends here. A store that follows a load
+waits for the load's data, about one L2 round trip, even when their
+registers differ. The register file
 answers each accepted request with one ``rf_rsp_valid`` cycle, in request
 order, at least one cycle after the request and at any later time. The block
 never has more requests outstanding than it can hold responses for, so
