@@ -372,9 +372,14 @@ field of element ``vl - 1``, masks and ``vstart`` ignored. With a negative
 stride it runs from the last element to element 0, and an extent that leaves
 the 40-bit space covers all of it.
 
-A vector op is in flight from the cycle it enters the range table until its
-last line request has been accepted by the L2 and its last fill (load) or
-acknowledgement (store) has been taken. The internal latencies are not part
+A vector op is in flight from the cycle it enters the range table until the
+line generator has walked all of its element fields, its last line request
+has been accepted by the L2, and its last fill (load) or acknowledgement
+(store) has been taken. The line generator walks a strided or segment op one
+element field a cycle, and learns that a request was the op's last only when
+the walk ends, so an op whose fields all lie in one line (stride 0, say)
+stays in flight for about ``(vl - vstart) * fields`` cycles after that
+line's request. The internal latencies are not part
 of this specification. A testbench can rely on these bounds for a check in
 cycle n:
 
@@ -385,8 +390,10 @@ cycle n:
 * it does not stall if every older op and packet has completed by cycle n - 1,
 * it does not stall if every older op and packet was taken on the command
   port by cycle n - 8, at most three ops and packets of any age were taken
-  and not completed in every cycle from n - 8 to n + 1, and no older op that
-  conflicts with it took its last L2 response later than cycle n - 6.
+  and not completed in every cycle from n - 8 to n + 1, and every older op
+  that conflicts with it took its last L2 response by cycle n - 6 and, unless
+  it is a unit-stride op without segments, was taken on the command port by
+  cycle n - 8 - ``(vl - vstart) * fields``.
 
 A scalar load never waits for an older vector load, and a vector op never
 waits for an older scalar load.
