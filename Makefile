@@ -19,7 +19,7 @@ FLOW_COMMON := flow/common.tcl $(SDC_FILES)
 PLACED_DEF := $(PNR_DIR)/6_detail_place.def
 PLACED_NETLIST := $(PNR_DIR)/6_detail_place.v
 
-.PHONY: synth floorplan place image model check-floorplan eqcheck early ci clean FORCE
+.PHONY: synth floorplan place image model check-floorplan eqcheck early ir-placed ci clean FORCE
 
 synth: $(NETLIST)
 floorplan: $(PNR_DIR)/2_pdn.odb
@@ -81,6 +81,10 @@ model:
 
 check-floorplan: $(PNR_DIR)/6_detail_place.odb
 	CHECK_DB=$(PNR_DIR)/6_detail_place.odb $(PNR_RUN) scripts/check_floorplan.tcl
+
+# first look at the grid's static drop, with estimated activity
+ir-placed: $(PNR_DIR)/6_detail_place.odb
+	$(PNR_RUN) flow/ir_placed.tcl
 
 eqcheck: $(PLACED_NETLIST)
 	$(EQCHECK_RUN) $(PLACED_NETLIST)
