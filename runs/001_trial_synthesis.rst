@@ -39,7 +39,9 @@ one-register stream, because each misaligned register takes two lines and an
 entry is held for the round trip plus the walk. The real floor is therefore
 12 entries, one above the plan's (16 + 5) / 2.
 
-The block is below the planned cell count because the plan's 50,000 assumed
-a larger control part. Most cells are the 14,800 flops, of which the
-crossbar stages, the L2 and register-file data registers and the range
-table are the bulk.
+The block is below the planned cell count, and flops are most of it. Of the
+14,813 flops in the synthesized netlist, the L2 interface holds 3,465 (request
+and response registers with skid buffers, and the owner table of 256 slots),
+the store line buffer 1,935 (mostly the 16-mask pool), the mirror 1,912,
+the register file interface 1,904, the line generator 1,815 and the ordering
+unit 1,464.
