@@ -49,8 +49,8 @@ module vlsu_order
   localparam int GROUP_SIZE = 4;
   localparam int GROUPS = (RANGE_ENTRIES + GROUP_SIZE - 1) / GROUP_SIZE;
 
-  // Line compare as a balanced tree of greater and equal terms, six levels for up to 64
-  // bits. We spell it out so that C2 keeps its depth when the compare is widened.
+  // Line compare as a balanced tree of greater and equal terms, six levels deep for up to
+  // 64 bits, which keeps C2 shallow when the compare widens.
   function automatic logic at_most(input logic [LINE_BITS-1:0] low, input logic [LINE_BITS-1:0] high);
     logic [63:0] greater;
     logic [63:0] equal;
@@ -71,7 +71,6 @@ module vlsu_order
   // ---------------------------------------------------------------------------------------
   // range table
 
-  logic [RANGE_ENTRIES-1:0]       valid;
   logic [RANGE_ENTRIES-1:0]       inflight;
   logic [RANGE_ENTRIES-1:0]       complete;
   logic [RANGE_ENTRIES-1:0]       store;
@@ -81,7 +80,7 @@ module vlsu_order
   logic [RANGE_ENTRIES-1:0]       write;
   logic [RANGE_ENTRIES-1:0]       clear;
   logic [RANGE_ENTRIES-1:0]       taken;
-  logic [RANGE_ENTRIES-1:0]       valid_next;
+  logic [RANGE_ENTRIES-1:0]       inflight_next;
   logic [RANGE_ENTRIES-1:0]       complete_next;
   logic                           done_take;
   logic [ENTRY_BITS-1:0]          done_index;
@@ -95,18 +94,17 @@ module vlsu_order
     assign clear[e] = inflight_clear_valid && inflight_clear_index == ENTRY_BITS'(e);
     assign taken[e] = done_take && done_index == ENTRY_BITS'(e);
 
-    // A load frees its entry when it leaves flight, a store once its completion is taken.
-    assign valid_next[e] = write[e] | (valid[e] & ~(clear[e] & ~store[e]) & ~taken[e]);
+    // A store that leaves flight waits as complete until its completion is taken. An entry
+    // is in use while it is in flight or complete.
+    assign inflight_next[e] = write[e] | (inflight[e] & ~clear[e]);
     assign complete_next[e] = (complete[e] | (clear[e] & store[e])) & ~taken[e];
 
     always_ff @(posedge clk)
       if (reset) begin
-        valid[e] <= 1'b0;
         inflight[e] <= 1'b0;
         complete[e] <= 1'b0;
       end else begin
-        valid[e] <= valid_next[e];
-        inflight[e] <= write[e] | (inflight[e] & ~clear[e]);
+        inflight[e] <= inflight_next[e];
         complete[e] <= complete_next[e];
       end
 
@@ -143,7 +141,7 @@ module vlsu_order
     free_found = 1'b0;
     free_index = '0;
     for (int e = RANGE_ENTRIES - 1; e >= 0; e--)
-      if (!valid_next[e]) begin
+      if (!inflight_next[e] && !complete_next[e]) begin
         free_found = 1'b1;
         free_index = ENTRY_BITS'(e);
       end
@@ -220,8 +218,8 @@ module vlsu_order
   // C1: ages against the pointer, and the address copied beside each group
 
   // Ages are distances behind next_seq, so an entry is older than the access when it lies
-  // further behind. The mask and the pointer test are taken at the same instant: an op that
-  // reaches the table after C1 made the access stall through the pointer test instead.
+  // further behind. The mask and the pointer test are taken at the same instant, so an older
+  // op that reaches the table after C1 stalls the access through the pointer test.
   logic [6:0]               access_distance;
   logic                     ahead;
   logic [RANGE_ENTRIES-1:0] mask;
@@ -244,21 +242,13 @@ module vlsu_order
     else
       c1_valid <= c0_valid;
 
+  always_ff @(posedge clk)
+    c1_ahead <= ahead;
+
   // ---------------------------------------------------------------------------------------
-  // C2: compare and reduce
+  // C1 copies beside each group, and the C2 compare
 
   logic [GROUPS-1:0] group_hit;
-  logic              c1_clk;
-
-  vlsu_clock_gate u_gate_c1 (
-    .clk(clk),
-    .enable(c0_valid),
-    .test_enable(scan_en),
-    .gated_clk(c1_clk)
-  );
-
-  always_ff @(posedge c1_clk)
-    c1_ahead <= ahead;
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
     localparam int LOW = g * GROUP_SIZE;
