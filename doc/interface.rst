@@ -378,8 +378,9 @@ has been accepted by the L2, and its last fill (load) or acknowledgement
 (store) has been taken. The line generator walks a strided or segment op one
 element field a cycle, and learns that a request was the op's last only when
 the walk ends, so an op whose fields all lie in one line (stride 0, say)
-stays in flight for about ``(vl - vstart) * fields`` cycles after that
-line's request. The internal latencies are not part
+can stay in flight for about ``(vl - vstart) * fields`` cycles after that
+line's request. A store's walk goes on after its line writes leave, so the
+same holds for stores. The internal latencies are not part
 of this specification. A testbench can rely on these bounds for a check in
 cycle n:
 
@@ -392,8 +393,8 @@ cycle n:
   port by cycle n - 8, at most three ops and packets of any age were taken
   and not completed in every cycle from n - 8 to n + 1, and every older op
   that conflicts with it took its last L2 response by cycle n - 6 and, unless
-  it is a unit-stride op without segments, was taken on the command port by
-  cycle n - 8 - ``(vl - vstart) * fields``.
+  it is a unit-stride op without segments, had its last line request
+  accepted by cycle n - 8 - ``(vl - vstart) * fields``.
 
 A scalar load never waits for an older vector load, and a vector op never
 waits for an older scalar load.
