@@ -95,7 +95,7 @@ early: $(PLACED_DEF)
 # continuous integration: sign-off's design and bench checks, then the flow to detailed
 # placement with the floorplan, equivalence and early checks on its results
 ci:
-	$(SIGNOFF_RUN) --only lock,design,bench
+	$(SIGNOFF_RUN) --only lock,design,bench,mutants --out build/signoff/ci
 	$(MAKE) place check-floorplan eqcheck early
 
 clean:
