@@ -56,7 +56,7 @@ module vlsu_extent
     vlsu_cmd_t            cmd;
     logic                 empty;
     logic                 negative;
-    logic [5:0]           tail;
+    logic                 near_carry;
     row_t                 far_sum;
     logic [SUM_BITS-1:1]  far_carry;
   } stage_t;
@@ -133,7 +133,9 @@ module vlsu_extent
   assign stage_in.cmd = queue_cmd;
   assign stage_in.empty = queue_cmd.kind[1] | queue_cmd.vl == 10'd0 | {1'b0, queue_cmd.vstart} >= queue_cmd.vl;
   assign stage_in.negative = negative;
-  assign stage_in.tail = tail;
+  // The near end is the base, or for a negative stride the last byte of the first segment,
+  // which may lie in the next line. We keep only that carry and add it in the second stage.
+  assign stage_in.near_carry = negative & ({1'b0, queue_cmd.base[5:0]} + {1'b0, tail} > 7'd63);
   assign stage_in.far_sum = sum_of(level4[0], level4[1], level4[2]);
   assign far_carry = carry_of(level4[0], level4[1], level4[2]);
   assign stage_in.far_carry = far_carry[SUM_BITS-1:1];
@@ -160,10 +162,9 @@ module vlsu_extent
   // ---------------------------------------------------------------------------------------
   // second stage: extent ends and lines
 
-  // Only the lines of the two ends are kept.
+  // Only the line of the far end is kept.
   // verilator lint_off UNUSEDSIGNAL
   logic [40:0] far_end;
-  logic [40:0] near_end;
   // verilator lint_on UNUSEDSIGNAL
   logic [33:0] far_line;
   logic [33:0] near_line;
@@ -174,9 +175,8 @@ module vlsu_extent
   logic        wraps;
 
   assign far_end = 41'(stage.far_sum[39:0]) + 41'({stage.far_carry[39:1], 1'b0});
-  assign near_end = 41'(stage.cmd.base) + 41'(stage.negative ? stage.tail : 6'd0);
   assign far_line = far_end[39:6];
-  assign near_line = near_end[39:6];
+  assign near_line = stage.cmd.base[39:6] + 34'(stage.near_carry);
 
   // The upper nine bits of the far end are zero exactly when each sum bit there equals the
   // carry that a zero result would need, which is the OR of the bits below it. Only the
@@ -185,7 +185,7 @@ module vlsu_extent
   assign upper_carry = stage.far_sum[47:40] | stage.far_carry[47:40];
   assign upper_in = {upper_carry, far_end[40]};
   assign far_inside = upper_sum == upper_in;
-  assign wraps = ~far_inside | near_end[40];
+  assign wraps = ~far_inside | (stage.near_carry & (&stage.cmd.base[39:6]));
 
   assign table_write_seq = stage.cmd.seq;
   assign table_write_store = stage.cmd.kind == KIND_STORE;
