@@ -150,6 +150,28 @@ dict set column_x load_east [expr {[dict get $column_x load_west] + $macro_width
 dict for {column x} $column_x {
     dict set column_x $column [expr {$core_left + round(($x - $core_left) / $site_width) * $site_width}]
 }
+
+# The bank pins are 24 nm wide on M4 at the bank's edge, 48 nm from its own supply stripes.
+# Where an M5 track crosses a pin, the router drops a via onto it from above, and the via's
+# M4 enclosure breaks spacing to those stripes (over a thousand markers in each such column).
+# So each column moves by whole sites until no M5 track lies inside its pin edge.
+set m5_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridX]
+set pin_width 0.024
+dict for {column x} $column_x {
+    foreach shift {0 1 -1 2 -2 3 -3 4 -4} {
+        set left [expr {$x + $shift * $site_width}]
+        set edge [expr {[string match *_west $column] ? $left + $macro_width - $pin_width : $left}]
+        set crossed 0
+        foreach track $m5_tracks {
+            set offset [expr {[um $track] - $edge}]
+            if {$offset > 0.001 && $offset < $pin_width - 0.001} { set crossed 1; break }
+        }
+        if {!$crossed} break
+    }
+    if {$crossed} { error "floorplan: no site near x [format %.3f $x] keeps M5 tracks off the $column pins" }
+    dict set column_x $column $left
+    if {$shift} { puts "floorplan: $column moved by $shift sites to keep M5 tracks off its pins" }
+}
 puts [format "floorplan: channels %.1f um, L2 region %.1f um" $channel_width \
     [expr {$core_left + $core_width - [dict get $column_x load_east] - $macro_width}]]
 
