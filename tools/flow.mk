@@ -8,8 +8,11 @@ PIN = taskset -c $(CORES)
 SYNTH_RUN = RTL_FILES="$(RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) SYNTH_DIR=$(SYNTH_DIR) THREADS=$(THREADS) \
 	$(PIN) gatesyn tools/synth.tcl
 
-# layout: one laypnr session for each stage script in flow/
-PNR_RUN = THREADS=$(THREADS) $(PIN) laypnr -exit
+# layout: one laypnr session for each stage script in flow/. laypnr's tree builder spends
+# skew on timing unless -max_skew bounds it, and 40 ps keeps the port registers near the mean
+# arrival. Each bank must keep the one leaf buffer of its own, so no clock gate is copied.
+TREE_OPTIONS = -max_skew 40 -no_gate_clones
+PNR_RUN = THREADS=$(THREADS) TREE_OPTIONS="$(TREE_OPTIONS)" $(PIN) laypnr -exit
 
 # layout picture: laypnr draws none, so openroad reads the DEF
 IMAGE_RUN = QT_QPA_PLATFORM=offscreen $(PIN) openroad -no_init -threads $(THREADS) -exit
