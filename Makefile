@@ -19,12 +19,13 @@ FLOW_COMMON := flow/common.tcl $(SDC_FILES)
 PLACED_DEF := $(PNR_DIR)/6_detail_place.def
 PLACED_NETLIST := $(PNR_DIR)/6_detail_place.v
 
-.PHONY: synth floorplan place image model check-floorplan eqcheck early ir-placed ci clean FORCE
+.PHONY: synth floorplan place image cts model check-floorplan eqcheck early ir-placed ci clean FORCE
 
 synth: $(NETLIST)
 floorplan: $(PNR_DIR)/2_pdn.odb
 place: $(PNR_DIR)/reports/6_placed_timing.txt
 image: doc/images/placed.png
+cts: $(PNR_DIR)/8_shift_hold.odb
 
 # $(call stamp,NAME,FILES,COMMAND): hash the files and the command line into the stamp
 define stamp
@@ -62,6 +63,8 @@ $(eval $(call pnr_stage,4_global_place,global_place,$(PNR_DIR)/3_scan_swap.odb))
 $(eval $(call pnr_stage,5_scan_stitch,scan_stitch,$(PNR_DIR)/4_global_place.odb))
 $(eval $(call pnr_stage,6_detail_place,detail_place,$(PNR_DIR)/5_scan_stitch.odb))
 $(PLACED_DEF) $(PLACED_NETLIST): $(PNR_DIR)/6_detail_place.odb
+$(eval $(call pnr_stage,7_cts,cts,$(PNR_DIR)/6_detail_place.odb))
+$(eval $(call pnr_stage,8_shift_hold,shift_hold,$(PNR_DIR)/7_cts.odb))
 
 # timing of the placed design
 $(STAMPS)/report_placed.hash: $(PNR_DIR)/6_detail_place.odb FORCE

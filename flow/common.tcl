@@ -10,20 +10,27 @@ set_thread_count $::env(THREADS)
 set flavours {L SL R}
 set macro_master fakeregfile_128x64
 
-proc read_views {} {
+# Views at one corner, or at several for the stages that repair hold and report the tree.
+# The macro has a typical view only, which serves every corner.
+proc read_views {{corners SS}} {
     global platform lib_dir lef_dir flavours macro_master
     read_lef $lef_dir/asap7_tech_1x_201209.lef
     foreach flavour $flavours {
         read_lef $lef_dir/asap7sc7p5t_28_${flavour}_1x_220121a.lef
     }
     read_lef $lef_dir/$macro_master.lef
-    foreach vt {LVT SLVT RVT} {
-        read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
-        foreach group {AO_%s_SS_nldm_211120 INVBUF_%s_SS_nldm_220122 OA_%s_SS_nldm_211120 SIMPLE_%s_SS_nldm_211120} {
-            read_liberty $lib_dir/asap7sc7p5t_[format $group $vt].lib.gz
+    set scope {}
+    if {[llength $corners] > 1} { define_corners {*}$corners }
+    foreach corner $corners {
+        if {[llength $corners] > 1} { set scope [list -corner $corner] }
+        foreach vt {LVT SLVT RVT} {
+            read_liberty {*}$scope $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+            foreach group {AO_%s_%s_nldm_211120 INVBUF_%s_%s_nldm_220122 OA_%s_%s_nldm_211120 SIMPLE_%s_%s_nldm_211120} {
+                read_liberty {*}$scope $lib_dir/asap7sc7p5t_[format $group $vt $corner].lib.gz
+            }
         }
+        read_liberty {*}$scope $lib_dir/$macro_master.lib
     }
-    read_liberty $lib_dir/$macro_master.lib
 }
 
 # The kit's fractional drives stay out, as in synthesis. Every flop is a rising-edge scan
@@ -46,11 +53,11 @@ proc set_layers {} {
     set_routing_layers -signal M2-M7 -clock M4-M7
 }
 
-proc load_stage {name} {
+proc load_stage {name {corners SS} {sdc constraints/vlsu_func.sdc}} {
     global pnr_dir
-    read_views
+    read_views $corners
     read_db $pnr_dir/$name.odb
-    read_sdc constraints/vlsu_func.sdc
+    read_sdc $sdc
     set_cell_rules
     set_wire_values
     set_layers

@@ -1,0 +1,91 @@
+# Clock tree, timing repair and detailed placement.
+source flow/common.tcl
+load_stage 6_detail_place {SS TT FF}
+set block [ord::get_db_block]
+
+# Bank leaves. Both clock pins of a bank load 50 fF, which would slow a shared leaf past the
+# clock slew limit, so each bank's pins move off the clock net to a leaf buffer of their own
+# in the channel beside them. The tree builder then balances these buffers as gates, against
+# the register leaves, and no port register hangs on them.
+set clock_net [[$block findBTerm clk] getNet]
+set leaf_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach bank [$block getInsts] {
+    if {[[$bank getMaster] getName] ne $macro_master} continue
+    set read [$bank findITerm rclk]
+    set write [$bank findITerm wclk]
+    lassign [$read getAvgXY] found x y
+    set name [string map {. _ [ _ ] _ \\ {}} [$bank getName]]_clock
+    set buffer [odb::dbInst_create $block $leaf_master ${name}_buffer]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    $read disconnect
+    $write disconnect
+    [$buffer findITerm A] connect $clock_net
+    [$buffer findITerm Y] connect $net
+    $read connect $net
+    $write connect $net
+    set side [expr {[$bank getOrient] eq "MY" ? 1 : -1}]
+    $buffer setLocation [expr {$x + $side * round(2.5 * $dbu)}] $y
+    $buffer setPlacementStatus PLACED
+}
+global_connect
+detailed_placement
+
+# Register tree. The platform prices clock wires at 51 ohm/um, but the trunks run on M5,
+# which has 19. The router's own tree options (skew bound, no copies) come from the make include.
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+    {*}[expr {[info exists ::env(TREE_OPTIONS)] ? $::env(TREE_OPTIONS) : {}}]
+detailed_placement
+
+# Port budgets follow the tree: the constraints are read again with the tree built, so that
+# every port delay counts from the register nearest the mean arrival.
+set ::clock_tree_built 1
+read_sdc constraints/vlsu_func.sdc
+estimate_parasitics -placement
+report_clock_skew
+report_clock_latency
+
+# Bank leaves to the register mean. The tree builder lands the bank pins a little early, so
+# each bank's leaf takes the size whose late arrival at SS comes nearest the registers'
+# mean, within a slew that keeps the pins under the limit at TT. The chosen size is kept
+# out of the later repairs.
+proc late_arrival {iterm} { get_property [sta::db_to_sta_pin $iterm] arrival_max_rise }
+proc late_slew {iterm} { expr {1e12 * [[sta::db_to_sta_pin $iterm] slew rise max]} }
+set arrivals {}
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} { lappend arrivals [late_arrival [$inst findITerm CLK]] }
+}
+set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $macro_master} continue
+    set pin [$inst findITerm rclk]
+    set leaf [[[$pin getNet] getFirstOutput] getInst]
+    set best ""
+    foreach size {BUFx3 BUFx4 BUFx6f BUFx8 BUFx10 BUFx12 BUFx16f} {
+        replace_cell [get_cells [$leaf getName]] ${size}_ASAP7_75t_L
+        set gap [expr {abs([late_arrival $pin] - $mean)}]
+        if {[late_slew $pin] < 60.0 && ($best eq "" || $gap < [lindex $best 1])} { set best [list $size $gap] }
+    }
+    replace_cell [get_cells [$leaf getName]] [lindex $best 0]_ASAP7_75t_L
+    set_dont_touch [get_cells [$leaf getName]]
+    puts [format "cts: %s on %s, %.1f ps from the register mean at SS" [$inst getName] [lindex $best 0] [expr {[late_arrival $pin] - $mean}]]
+}
+detailed_placement
+
+# Setup at SS, then hold at every corner with the RVT buffers and delay cells freed. Pins
+# and logic stay as synthesis left them. The small hold margin covers routing; a larger one
+# pads every scan link, most of which meet hold by 5 to 20 ps.
+repair_timing -setup -skip_pin_swap
+unset_dont_use [get_lib_cells {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
+repair_timing -hold -hold_margin 5
+
+detailed_placement
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+save_stage 7_cts
