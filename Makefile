@@ -18,14 +18,20 @@ NETLIST := $(SYNTH_DIR)/$(TOP).v
 FLOW_COMMON := flow/common.tcl $(SDC_FILES)
 PLACED_DEF := $(PNR_DIR)/6_detail_place.def
 PLACED_NETLIST := $(PNR_DIR)/6_detail_place.v
+FINAL_DEF := $(PNR_DIR)/11_final.def
+FINAL_GDS := $(PNR_DIR)/11_final.gds
 
-.PHONY: synth floorplan place image cts model check-floorplan eqcheck early ir-placed ci clean FORCE
+.PHONY: synth floorplan place image cts route final gds image-routed model check-floorplan eqcheck early ir-placed ci clean FORCE
 
 synth: $(NETLIST)
 floorplan: $(PNR_DIR)/2_pdn.odb
 place: $(PNR_DIR)/reports/6_placed_timing.txt
 image: doc/images/placed.png
 cts: $(PNR_DIR)/8_shift_hold.odb
+route: $(PNR_DIR)/10_detail_route.odb
+final: $(FINAL_DEF)
+gds: $(FINAL_GDS)
+image-routed: doc/images/routed.png
 
 # $(call stamp,NAME,FILES,COMMAND): hash the files and the command line into the stamp
 define stamp
@@ -65,6 +71,19 @@ $(eval $(call pnr_stage,6_detail_place,detail_place,$(PNR_DIR)/5_scan_stitch.odb
 $(PLACED_DEF) $(PLACED_NETLIST): $(PNR_DIR)/6_detail_place.odb
 $(eval $(call pnr_stage,7_cts,cts,$(PNR_DIR)/6_detail_place.odb))
 $(eval $(call pnr_stage,8_shift_hold,shift_hold,$(PNR_DIR)/7_cts.odb))
+$(eval $(call pnr_stage,9_global_route,global_route,$(PNR_DIR)/8_shift_hold.odb))
+$(eval $(call pnr_stage,10_detail_route,detail_route,$(PNR_DIR)/9_global_route.odb))
+$(eval $(call pnr_stage,11_final,final,$(PNR_DIR)/10_detail_route.odb))
+$(FINAL_DEF) $(PNR_DIR)/11_final.v: $(PNR_DIR)/11_final.odb
+
+# GDS from the final DEF and the cell libraries' layouts
+GDS_RUN = $(PIN) $(PYTHON_EXE)
+$(STAMPS)/gds.hash: $(FINAL_DEF) FORCE
+	$(call stamp,gds,flow/gds.py $<,$(GDS_RUN))
+$(FINAL_GDS): $(STAMPS)/gds.hash
+	@date +%s > $(PNR_DIR)/gds.start
+	$(GDS_RUN) flow/gds.py $(FINAL_DEF) $@ > $(PNR_DIR)/gds.log 2>&1 || { tail -20 $(PNR_DIR)/gds.log; exit 1; }
+	@echo "gds: $$(( $$(date +%s) - $$(cat $(PNR_DIR)/gds.start) )) s"
 
 # timing of the placed design
 $(STAMPS)/report_placed.hash: $(PNR_DIR)/6_detail_place.odb FORCE
@@ -78,6 +97,12 @@ $(STAMPS)/image.hash: $(PLACED_DEF) FORCE
 	$(call stamp,image,flow/image.tcl $<,$(IMAGE_RUN))
 doc/images/placed.png: $(STAMPS)/image.hash
 	$(IMAGE_RUN) flow/image.tcl > $(PNR_DIR)/image.log 2>&1 || { tail -20 $(PNR_DIR)/image.log; exit 1; }
+
+# picture of the routed layout
+$(STAMPS)/image_routed.hash: $(FINAL_DEF) FORCE
+	$(call stamp,image_routed,flow/image_routed.tcl $<,$(IMAGE_RUN))
+doc/images/routed.png: $(STAMPS)/image_routed.hash
+	$(IMAGE_RUN) flow/image_routed.tcl > $(PNR_DIR)/image_routed.log 2>&1 || { tail -20 $(PNR_DIR)/image_routed.log; exit 1; }
 
 model:
 	sh model/run.sh
