@@ -20,13 +20,16 @@ block does not check them.
 
 * Vector issue gives every vector memory op and every configuration packet a
   7-bit sequence number, consecutive and in program order.
-* The core keeps at most 63 ops and packets dispatched and not yet completed.
+* The core never dispatches a sequence number 64 or more ahead of its oldest
+  op or packet not yet completed, so at most 63 are outstanding.
 * Every scalar access carries ``vseq``, the sequence number that the next
   vector op or packet after it in program order will take.
 * The core sends every older scalar store to the mirror before it dispatches
-  a younger vector op or packet.
+  a younger vector op or packet, and dispatches a vector store only after
+  every older scalar access has had a verdict that is not a stall.
 * The scalar store buffer frees an entry only once its store is visible to
-  any later L2 read.
+  any later L2 read, and frees entries that write a common byte in the order
+  it allocated them.
 * Scalar accesses are naturally aligned and at most 8 bytes long.
 * Vector elements are aligned to their width, which vector issue checks
   before it sends the op.

@@ -279,8 +279,11 @@ are both high. ``vi_cmd_ready`` is driven from a register and never depends on
 ``vi_cmd_valid`` in the same cycle. The queue holds four commands.
 
 Vector issue gives sequence numbers in program order, one after the other,
-each one more than the last modulo 128, to ops and packets alike. It keeps at
-most 63 ops and packets sent and not yet completed.
+each one more than the last modulo 128, to ops and packets alike. It never
+sends a number 64 or more ahead of the oldest op or packet that it has sent
+and not yet seen complete, which keeps every live number within half of the
+7-bit space. A count of at most 63 outstanding is not enough on its own,
+because ops complete out of order.
 
 Completion
 ----------
@@ -397,7 +400,10 @@ cycle n:
   accepted by cycle n - 8 - ``(vl - vstart) * fields``.
 
 A scalar load never waits for an older vector load, and a vector op never
-waits for an older scalar load.
+waits for an older scalar load. The core sends a vector store on the command
+port only after every older scalar access has had a verdict that is not a
+stall. Younger vector loads and packets may go ahead of a scalar load that is
+still being checked.
 
 Store buffer mirror
 -------------------
@@ -407,7 +413,8 @@ written in every cycle where ``sc_sb_alloc_valid`` and ``sc_ready`` are both
 high, and emptied where ``sc_sb_free_valid`` and ``sc_ready`` are both high.
 The scalar side allocates an entry only when it is free, frees it only once
 its store is visible to any later L2 read, and sends every store to the
-mirror before it sends a younger vector op on the command port. An
+mirror before it sends a younger vector op on the command port. It frees
+entries that write a common byte in the order it allocated them. An
 allocation and a free of the same entry never come in the same cycle.
 
 A vector load that reads a line which holds bytes of an older store still in

@@ -276,9 +276,11 @@ take. The distance of a sequence number x is (P - x) mod 128, and an entry is
 older than the access when its distance is greater than that of
 ``sc_chk_vseq``. With P at 3 after a wrap, for example, an entry with
 sequence number 126 (distance 5) is older than an access with ``vseq`` 1
-(distance 2), although 126 is the larger number. The core keeps at most 63 ops
-and packets outstanding. Every live number then lies within half of the 7-bit
-space, and no comparison is ambiguous.
+(distance 2), although 126 is the larger number. The core never sends a number
+64 or more ahead of its oldest op or packet not yet complete. Every live
+number then lies within half of the 7-bit space, and no comparison is
+ambiguous. A bound on the count alone would not do this, because a slow op
+can stay live while many younger ones complete.
 
 The access also stalls when ``sc_chk_vseq`` is ahead of P, that is when
 (``sc_chk_vseq`` - P) mod 128 lies between 1 and 63. An older op or packet
@@ -304,7 +306,9 @@ it hits. One line can hit all eight words, and the block needs at least eight
 records for that reason. When the fill returns, the line is written with the
 L2 data, each record for that slot is then written into its bank with its byte
 mask, and only then is the line ready. Because the records are copies, the
-scalar side may free and reuse a mirror entry at any time.
+scalar side may free and reuse a mirror entry at any time. It must still free
+entries that write a common byte in allocation order, or an older store left
+in the mirror would win over a younger one that the L2 already holds.
 
 A store line write is compared in the same way, and it waits while an older
 mirror entry overlaps its bytes. Because the core frees an entry only once its
