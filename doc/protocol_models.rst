@@ -159,10 +159,13 @@ machine shared with other jobs.
 
 Each model keeps the plan's rules taken literally behind constants named
 ``LITERAL_*``. Setting one to true and running again gives the counterexample
-listed under cases below. As a check of the checker, these changes were each
-found within a few seconds: no stall for a scalar store on an older vector load,
-the oldest instead of the youngest store winning a byte, no pointer test, no
-forwarding records, and an entry leaving flight before its responses.
+listed under cases below, except ``LITERAL_OLDER_NEXT``, which the cycle model
+is too small to reach (see below), and ``LITERAL_READ_AT_CHECK``, which passes
+with 5,461,192 states. As a check of the checker, each of these changes made a
+model fail within 20 seconds: no stall for a scalar store on an older vector
+load, the oldest instead of the youngest store winning a byte, no pointer
+test, no forwarding records, and an entry leaving flight before its responses
+(found as a response naming a freed entry).
 
 What the models leave out
 -------------------------
