@@ -135,3 +135,59 @@ listed for the bench) or the flow run that covers each finding.
        drop at the first placement.
      - Static drop of the placed grid (run record 002), and sign-off's
        drop check on the routed block
+
+Later findings
+--------------
+
+These came from the protocol models, the first synthesis and the bench after
+the review. Each changed the interface or a setting, and each row was worked
+through in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 28 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - L1
+     - A count of at most 63 outstanding ops lets a sequence number come
+       round while an old op with that number is still live, because ops
+       complete out of order (protocol model case M3).
+     - High
+     - The core keeps every number it sends within 64 of its oldest
+       incomplete op
+     - The messages model; the bench's assertion of the sequence window in
+       every run
+   * - L2
+     - A younger vector store is sent while an older scalar load is still
+       stalling, and its line write can land before the load reads
+       (protocol model case M2).
+     - High
+     - The core sends a vector store only after every older scalar access
+       has had a verdict that is not a stall
+     - The messages model; the bench's assertion on its core model
+   * - L3
+     - Two store buffer entries that write one byte are freed out of order,
+       and the older copy left in the mirror overrides the younger one
+       already in the L2 (protocol model case M4).
+     - High
+     - The scalar side frees entries that share a byte in allocation order
+     - The messages model; the bench's store buffer model
+   * - L4
+     - With 11 range table entries, the plan's minimum, the misaligned
+       one-register stream takes 2.06 cycles per register.
+     - Medium
+     - ``RANGE_ENTRIES`` is 16, set from the cell count, which leaves the
+       floor of 12 well behind
+     - ``tb run workload`` (run record 001)
+   * - L5
+     - A strided op whose fields lie in one line learns that its only
+       request was the last only at the end of its walk, so it stays in
+       flight after its fill, longer than the first verdict bound allowed.
+     - Low
+     - The interface now defines in flight up to the end of the walk, which
+       only makes the verdict more cautious
+     - ``tb run limits``
