@@ -21,7 +21,7 @@ PLACED_NETLIST := $(PNR_DIR)/6_detail_place.v
 FINAL_DEF := $(PNR_DIR)/11_final.def
 FINAL_GDS := $(PNR_DIR)/11_final.gds
 
-.PHONY: synth floorplan place image cts route final gds image-routed model check-floorplan eqcheck early ir-placed ci clean FORCE
+.PHONY: synth floorplan place image cts route final gds image-routed clock-report model check-floorplan eqcheck early ir-placed ci clean FORCE
 
 synth: $(NETLIST)
 floorplan: $(PNR_DIR)/2_pdn.odb
@@ -103,6 +103,13 @@ $(STAMPS)/image_routed.hash: $(FINAL_DEF) FORCE
 	$(call stamp,image_routed,flow/image_routed.tcl $<,$(IMAGE_RUN))
 doc/images/routed.png: $(STAMPS)/image_routed.hash
 	$(IMAGE_RUN) flow/image_routed.tcl > $(PNR_DIR)/image_routed.log 2>&1 || { tail -20 $(PNR_DIR)/image_routed.log; exit 1; }
+
+# skew, insertion and bank leaves at each corner, clock pin slew at TT
+CLOCK_DB ?= $(PNR_DIR)/11_final.odb
+clock-report: $(CLOCK_DB)
+	for corner in SS TT FF; do CHECK_DB=$(CLOCK_DB) CLOCK_CORNER=$$corner $(PNR_RUN) scripts/clock_report.tcl \
+	    > $(PNR_DIR)/clock_$$corner.log 2>&1 || { tail -20 $(PNR_DIR)/clock_$$corner.log; exit 1; }; \
+	    cat $(PNR_DIR)/reports/clock_$$corner.txt; done
 
 model:
 	sh model/run.sh

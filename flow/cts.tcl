@@ -47,21 +47,15 @@ estimate_parasitics -placement
 report_clock_skew
 report_clock_latency
 
-# Bank leaves to the register mean. The tree builder lands the bank pins a little early, so
-# each bank's leaf takes the size whose late arrival at SS comes nearest the registers'
-# mean, within a slew that keeps the pins under the limit at TT. The chosen size is kept
-# out of the later repairs.
+# Bank leaves to the register mean. The tree builder lands the bank pins up to 20 ps early,
+# and it may give each pin a buffer of its own below the bank's leaf. So each buffer that
+# drives bank clock pins takes the size whose late arrival at SS comes nearest the
+# registers' mean, within a slew that keeps the pins under the limit at TT, and one still
+# more than 8 ps early gets a BUFx2 in front of it, at most two. These buffers are kept out
+# of the later repairs.
 proc late_arrival {iterm} { get_property [sta::db_to_sta_pin $iterm] arrival_max_rise }
 proc late_slew {iterm} { expr {1e12 * [[sta::db_to_sta_pin $iterm] slew rise max]} }
-set arrivals {}
-foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} { lappend arrivals [late_arrival [$inst findITerm CLK]] }
-}
-set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $macro_master} continue
-    set pin [$inst findITerm rclk]
-    set leaf [[[$pin getNet] getFirstOutput] getInst]
+proc size_leaf {leaf pin mean} {
     set best ""
     foreach size {BUFx3 BUFx4 BUFx6f BUFx8 BUFx10 BUFx12 BUFx16f} {
         replace_cell [get_cells [$leaf getName]] ${size}_ASAP7_75t_L
@@ -69,8 +63,34 @@ foreach inst [$block getInsts] {
         if {[late_slew $pin] < 60.0 && ($best eq "" || $gap < [lindex $best 1])} { set best [list $size $gap] }
     }
     replace_cell [get_cells [$leaf getName]] [lindex $best 0]_ASAP7_75t_L
-    set_dont_touch [get_cells [$leaf getName]]
-    puts [format "cts: %s on %s, %.1f ps from the register mean at SS" [$inst getName] [lindex $best 0] [expr {[late_arrival $pin] - $mean}]]
+    return [lindex $best 0]
+}
+set arrivals {}
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} { lappend arrivals [late_arrival [$inst findITerm CLK]] }
+}
+set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set bank_leaves [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $macro_master} continue
+    foreach pin {rclk wclk} {
+        set iterm [$inst findITerm $pin]
+        set leaf [[[$iterm getNet] getFirstOutput] getInst]
+        if {![dict exists $bank_leaves [$leaf getName]]} { dict set bank_leaves [$leaf getName] [list $leaf $iterm] }
+    }
+}
+dict for {name entry} $bank_leaves {
+    lassign $entry leaf pin
+    set size [size_leaf $leaf $pin $mean]
+    for {set delays 0} {$delays < 2 && $mean - [late_arrival $pin] > 8.0} {incr delays} {
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $name/A] \
+            -buffer_name ${name}_delay -net_name ${name}_delay
+        set_dont_touch [get_cells [[[[[$leaf findITerm A] getNet] getFirstOutput] getInst] getName]]
+        set size [size_leaf $leaf $pin $mean]
+    }
+    set_dont_touch [get_cells $name]
+    puts [format "cts: %s on %s after %d delay buffers, %.1f ps from the register mean at SS" \
+        [[$pin getInst] getName]/[[$pin getMTerm] getName] $size $delays [expr {[late_arrival $pin] - $mean}]]
 }
 detailed_placement
 
