@@ -14,6 +14,11 @@ SYNTH_RUN = RTL_FILES="$(RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) SYNTH_DIR=$(SYNTH_DIR
 TREE_OPTIONS = -max_skew 40 -no_gate_clones
 PNR_RUN = THREADS=$(THREADS) TREE_OPTIONS="$(TREE_OPTIONS)" $(PIN) laypnr -exit
 
+# overflow of a global route: the last figure of the Total line of laypnr's last congestion
+# table in a stage's log, which counts tracks over the adjusted capacity on every layer
+ROUTE_OVERFLOW = awk '/Final congestion report/ { table = 1 } table && /^Total/ { overflow = $$NF } \
+	END { if (overflow == "") exit 1; print overflow }'
+
 # layout picture: laypnr draws none, so openroad reads the DEF
 IMAGE_RUN = QT_QPA_PLATFORM=offscreen $(PIN) openroad -no_init -threads $(THREADS) -exit
 
