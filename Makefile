@@ -76,6 +76,12 @@ $(eval $(call pnr_stage,10_detail_route,detail_route,$(PNR_DIR)/9_global_route.o
 $(eval $(call pnr_stage,11_final,final,$(PNR_DIR)/10_detail_route.odb))
 $(FINAL_DEF) $(PNR_DIR)/11_final.v: $(PNR_DIR)/11_final.odb
 
+# detailed routing starts only from a global route without overflow
+$(PNR_DIR)/reports/9_overflow.txt: $(PNR_DIR)/9_global_route.odb
+	$(ROUTE_OVERFLOW) $(PNR_DIR)/9_global_route.log > $@ || { echo "global route: no congestion table in the log"; rm -f $@; exit 1; }
+	@test "$$(cat $@)" = 0 || { echo "global route: $$(cat $@) tracks of overflow"; rm -f $@; exit 1; }
+$(STAMPS)/10_detail_route.hash: $(PNR_DIR)/reports/9_overflow.txt
+
 # GDS from the final DEF and the cell libraries' layouts
 GDS_RUN = $(PIN) $(PYTHON_EXE)
 $(STAMPS)/gds.hash: $(FINAL_DEF) FORCE

@@ -11,19 +11,26 @@ set reports $pnr_dir/reports
 # that all had free tracks. So M6 keeps a tenth.
 set_global_routing_layer_adjustment M2-M7 0.25
 set_global_routing_layer_adjustment M6 0.10
-global_route -congestion_report_file $reports/9_congestion.rpt -verbose
+global_route -congestion_report_file $reports/9_congestion_first.rpt -verbose
 
-# Timing on the routes, repaired as in the tree stage, and the touched nets routed again
+# Slew, load and timing on the routes, repaired as in the tree stage, and the touched nets
+# routed again. Long routes to the port buffers broke the slew limit at sign-off.
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -skip_pin_swap
 unset_dont_use [get_lib_cells {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
 repair_timing -hold -hold_margin 5
 detailed_placement
 global_route -end_incremental
 global_connect
+
+# The repaired design is routed once more from scratch, for guides and a congestion report
+# of its own; the make flow starts detailed routing only if that route has no overflow.
+file delete $reports/9_congestion.rpt
+global_route -congestion_report_file $reports/9_congestion.rpt -verbose
 
 estimate_parasitics -global_routing
 report_worst_slack -max
