@@ -21,7 +21,7 @@ PLACED_NETLIST := $(PNR_DIR)/6_detail_place.v
 FINAL_DEF := $(PNR_DIR)/11_final.def
 FINAL_GDS := $(PNR_DIR)/11_final.gds
 
-.PHONY: synth floorplan place image cts route final gds image-routed clock-report model check-floorplan eqcheck early ir-placed ci clean FORCE
+.PHONY: synth floorplan place image cts route final gds image-routed clock-report power-sources signoff model check-floorplan eqcheck early ir-placed ci clean FORCE
 
 synth: $(NETLIST)
 floorplan: $(PNR_DIR)/2_pdn.odb
@@ -116,6 +116,14 @@ clock-report: $(CLOCK_DB)
 	for corner in SS TT FF; do CHECK_DB=$(CLOCK_DB) CLOCK_CORNER=$$corner $(PNR_RUN) scripts/clock_report.tcl \
 	    > $(PNR_DIR)/clock_$$corner.log 2>&1 || { tail -20 $(PNR_DIR)/clock_$$corner.log; exit 1; }; \
 	    cat $(PNR_DIR)/reports/clock_$$corner.txt; done
+
+# sign-off's supply feed points under the bumps, from the die and the grid
+power-sources: $(PNR_DIR)/2_pdn.odb
+	CHECK_DB=$< $(PNR_RUN) scripts/power_sources.tcl
+
+# the whole sign-off of the base revision, from the GDS on
+signoff: $(FINAL_GDS) clock-report
+	$(SIGNOFF_RUN) --out build/signoff/full
 
 model:
 	sh model/run.sh
