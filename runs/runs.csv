@@ -2,3 +2,7 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 001,2026-12-20,68cd3f4,synthesis,,,,,,7579.1,"trial synthesis at 12 and 16 range table entries; 16 gives 46163 cells"
 002,2026-12-20,3f3b6d1,detailed placement,0.0,0.0,4.2,,,,"func at SS with ideal clocks and placement parasitics; worst setup slack +110.9 ps; 50468 cells; utilization 48.0%"
 003,2026-12-20,3f3b6d1,detailed placement,,,,,,,"static drop at estimated activity 0.2 and 1.5 mW per macro: VDD 2.73%, VSS 2.35%"
+004,2026-12-20,8785e22,clock tree,0.0,0.0,5.1,,,,"bank clock pins on their own leaves made before the tree; 7800 hold buffers; worst setup +16.9 ps on placement parasitics"
+005,2026-12-20,3f3b6d1,global route,0.0,0.0,6.8,1,,,"M6 adjustment 0.10 over the bank columns: overflow 2392 to 1 track; worst setup +62.9 ps after repair"
+006,2026-12-20,da622ed,detailed route,,,,,0,,"columns moved off the M5 tracks at their pin edges: 2880 markers to 0 after three router calls"
+007,2026-12-20,da622ed,whole sign-off,0.0,0.0,4.0,,0,,"SIGNOFF FAIL: slack, clocks, routing, drc, lvs pass; ir 3.85% VDD and 7.48% VSS, 62 slew misses, 11 unread inputs"
