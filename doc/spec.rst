@@ -664,19 +664,26 @@ named, and the sizes above are then derived again from it.
      - Measured
    * - Cell count after synthesis
      - About 50,000 cells, 7,500 um2
-     - First synthesis
-     - to be measured
+     - Run record 001
+     - 46,163 cells, 7,579 um2, 14,829 flops (at 16 entries)
    * - ``RANGE_ENTRIES``
      - 12 (11 to 16 allowed)
-     - First synthesis
-     - to be measured
+     - Run record 001
+     - 16
+   * - Die at the first placement
+     - 155 by 187 um
+     - Run record 002
+     - 158.65 by 189.54 um, 48.0% after placement
    * - Frozen outline
      - 155 by 187 um
      - RTL freeze
-     - to be measured
+     - not frozen yet
 
 ``RANGE_ENTRIES`` is set once, from the first synthesis, to the value that
-brings the block nearest 50,000 cells, but never below 11.
+brings the block nearest 50,000 cells, but never below 11. Even 16 entries,
+the top of the range, leave the block about 3,800 cells below the plan, so it
+is 16. The workload run showed that 11 entries give 2.06 cycles per register
+on misaligned one-register loads, so the real floor is 12.
 
 Revisions
 ---------
