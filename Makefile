@@ -18,8 +18,8 @@ NETLIST := $(SYNTH_DIR)/$(TOP).v
 FLOW_COMMON := flow/common.tcl $(SDC_FILES)
 PLACED_DEF := $(PNR_DIR)/6_detail_place.def
 PLACED_NETLIST := $(PNR_DIR)/6_detail_place.v
-FINAL_DEF := $(PNR_DIR)/11_final.def
-FINAL_GDS := $(PNR_DIR)/11_final.gds
+FINAL_DEF := $(PNR_DIR)/12_final.def
+FINAL_GDS := $(PNR_DIR)/12_final.gds
 
 .PHONY: synth floorplan place image cts route final gds image-routed clock-report power-sources signoff model check-floorplan eqcheck early ir-placed ci clean FORCE
 
@@ -73,8 +73,9 @@ $(eval $(call pnr_stage,7_cts,cts,$(PNR_DIR)/6_detail_place.odb))
 $(eval $(call pnr_stage,8_shift_hold,shift_hold,$(PNR_DIR)/7_cts.odb))
 $(eval $(call pnr_stage,9_global_route,global_route,$(PNR_DIR)/8_shift_hold.odb))
 $(eval $(call pnr_stage,10_detail_route,detail_route,$(PNR_DIR)/9_global_route.odb))
-$(eval $(call pnr_stage,11_final,final,$(PNR_DIR)/10_detail_route.odb))
-$(FINAL_DEF) $(PNR_DIR)/11_final.v: $(PNR_DIR)/11_final.odb
+$(eval $(call pnr_stage,11_eco,eco,$(PNR_DIR)/10_detail_route.odb))
+$(eval $(call pnr_stage,12_final,final,$(PNR_DIR)/11_eco.odb))
+$(FINAL_DEF) $(PNR_DIR)/12_final.v: $(PNR_DIR)/12_final.odb
 
 # detailed routing starts only from a global route without overflow
 $(PNR_DIR)/reports/9_overflow.txt: $(PNR_DIR)/9_global_route.odb
@@ -111,7 +112,7 @@ doc/images/routed.png: $(STAMPS)/image_routed.hash
 	$(IMAGE_RUN) flow/image_routed.tcl > $(PNR_DIR)/image_routed.log 2>&1 || { tail -20 $(PNR_DIR)/image_routed.log; exit 1; }
 
 # skew, insertion and bank leaves at each corner, clock pin slew at TT
-CLOCK_DB ?= $(PNR_DIR)/11_final.odb
+CLOCK_DB ?= $(PNR_DIR)/12_final.odb
 clock-report: $(CLOCK_DB)
 	for corner in SS TT FF; do CHECK_DB=$(CLOCK_DB) CLOCK_CORNER=$$corner $(PNR_RUN) scripts/clock_report.tcl \
 	    > $(PNR_DIR)/clock_$$corner.log 2>&1 || { tail -20 $(PNR_DIR)/clock_$$corner.log; exit 1; }; \

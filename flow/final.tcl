@@ -1,7 +1,7 @@
 # Fill, wiring checks and the final database, DEF and netlist.
 source flow/common.tcl
 set ::clock_tree_built 1
-load_stage 10_detail_route {SS TT FF}
+load_stage 11_eco {SS TT FF}
 set block [ord::get_db_block]
 set reports $pnr_dir/reports
 
@@ -15,14 +15,14 @@ global_connect
 check_placement -verbose
 
 # Routing faults, counted afresh on the filled layout
-drt::check_drc -output_file $reports/11_final_drc.rpt
-set file [open $reports/11_final_drc.rpt]
+drt::check_drc -output_file $reports/12_final_drc.rpt
+set file [open $reports/12_final_drc.rpt]
 set markers [regexp -all {violation type} [read $file]]
 close $file
 puts "final: $markers routing markers"
 
-save_stage 11_final
-write_def $pnr_dir/11_final.def
+save_stage 12_final
+write_def $pnr_dir/12_final.def
 
 # The netlist leaves out the cells without function: taps and fillers have no Liberty view.
 set physical {}
@@ -31,4 +31,4 @@ foreach lib [[ord::get_db] getLibs] {
         if {[$master getType] in {CORE_WELLTAP CORE_SPACER} || [string match FILLER* [$master getName]]} { lappend physical [$master getName] }
     }
 }
-write_verilog -remove_cells $physical $pnr_dir/11_final.v
+write_verilog -remove_cells $physical $pnr_dir/12_final.v

@@ -23,6 +23,7 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -skip_pin_swap
 unset_dont_use [get_lib_cells {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
 repair_timing -hold -hold_margin 5
+repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 global_route -end_incremental
 global_connect

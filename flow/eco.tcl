@@ -1,0 +1,98 @@
+# Last repairs on the routed layout, with extracted parasitics, and the touched nets routed again.
+source flow/common.tcl
+set ::clock_tree_built 1
+load_stage 10_detail_route {SS TT FF}
+set block [ord::get_db_block]
+set reports $pnr_dir/reports
+unset_dont_use [get_lib_cells {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
+
+proc extract {} {
+    global platform pnr_dir
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $pnr_dir/11_eco.spef
+    read_spef $pnr_dir/11_eco.spef
+}
+
+# pins and places of each signal net, to find the nets that the repairs touch
+proc net_pins {} {
+    set pins [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+        set terms {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend terms "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]"
+        }
+        dict set pins [$net getName] [lsort $terms]
+    }
+    return $pins
+}
+
+# the nets of the pins that a limit report lists
+proc listed_nets {report} {
+    set block [ord::get_db_block]
+    set nets [dict create]
+    set file [open $report]
+    foreach line [split [read $file] \n] {
+        if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} continue
+        # The database keeps the escapes of the netlist's bus brackets in instance names.
+        set inst [$block findInst [string map {[ \\[ ] \\]} [file dirname $name]]]
+        if {$inst eq "NULL"} continue
+        set net [[$inst findITerm [file tail $name]] getNet]
+        if {$net ne "NULL"} { dict set nets [$net getName] $net }
+    }
+    close $file
+    return $nets
+}
+
+# Rounds of repair on a fresh extraction, until nothing misses or three rounds are done;
+# a fourth extraction only reports.
+for {set round 1} {$round <= 4} {incr round} {
+    extract
+    report_check_types -max_slew -max_capacitance -violators > $reports/11_eco_round$round.rpt
+    set slow [listed_nets $reports/11_eco_round$round.rpt]
+    set setup [sta::worst_slack -max]
+    set hold [sta::worst_slack -min]
+    puts [format "eco: round %d, %d nets over a limit, worst setup %.1f ps, worst hold %.1f ps" $round [dict size $slow] $setup $hold]
+    if {(![dict size $slow] && $setup >= 0 && $hold >= 0) || $round == 4} break
+
+    # Slew and load first, then hold, then setup. Extracted slews run above those of the
+    # global routes, hence the wider slew margin here. The timer holds scan_en constant in
+    # this mode, so repair would leave its buffer tree alone, while sign-off holds its slews
+    # to the limit too; the case is lifted for the repair.
+    set before [net_pins]
+    global_route -start_incremental
+    unset_case_analysis [get_ports scan_en]
+    repair_design -slew_margin 20 -cap_margin 10
+    set_case_analysis 0 [get_ports scan_en]
+    repair_timing -hold -hold_margin 3
+    repair_timing -setup -skip_pin_swap
+    detailed_placement
+
+    # The router keeps the wires that stand, so the wires of every net whose pins changed or
+    # moved are removed first. So are those of the nets over a limit, which are most often on
+    # a long detour around the east load column (386 um of wire for a 21 um span).
+    set again 0
+    dict for {name pins} [net_pins] {
+        if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire]; incr again }
+    }
+    dict for {name net} [listed_nets $reports/11_eco_round$round.rpt] {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire]; incr again }
+    }
+    puts "eco: round $round routes $again nets again"
+    global_route -end_incremental
+
+    detailed_route -output_drc $reports/11_eco_drc.rpt -verbose 1
+    set left [detailed_route_num_drvs]
+    for {set call 2} {$left > 0 && $call <= 4} {incr call} {
+        detailed_route -output_drc $reports/11_eco_drc.rpt -verbose 1
+        set gained [expr {$left - [detailed_route_num_drvs]}]
+        set left [detailed_route_num_drvs]
+        puts "eco: route call $call leaves $left markers"
+        if {$gained <= 0} break
+    }
+    global_connect
+}
+save_stage 11_eco
