@@ -7,10 +7,10 @@ set reports $pnr_dir/reports
 
 # The platform keeps a quarter of every layer in hand for pin access and vias. M6 is busy
 # only over the bank columns, where no pin or via below takes a track and the grid's straps
-# are already blockages; with the quarter kept there it overflowed by over 2,000 tracks, on edges
-# that all had free tracks. So M6 keeps a tenth.
+# are already blockages; with the quarter kept there it overflowed by over 2,000 tracks, on
+# edges that all had free tracks, and with a tenth by a few. So M6 keeps nothing in hand.
 set_global_routing_layer_adjustment M2-M7 0.25
-set_global_routing_layer_adjustment M6 0.10
+set_global_routing_layer_adjustment M6 0.0
 global_route -congestion_report_file $reports/9_congestion_first.rpt -verbose
 
 # Slew, load and timing on the routes, repaired as in the tree stage, and the touched nets
