@@ -9,7 +9,9 @@ set reports $pnr_dir/reports
 # only over the bank columns, where no pin or via below takes a track and the grid's straps
 # are already blockages; with the quarter kept there it overflowed by over 2,000 tracks, on
 # edges that all had free tracks, and with a tenth by a few. So M6 keeps nothing in hand.
-set_global_routing_layer_adjustment M2-M7 0.25
+# The other layers keep a fifth: the rows use at most a third of them, and the last
+# overflow lay in the die's margin under the east load column, where no cell needs access.
+set_global_routing_layer_adjustment M2-M7 0.20
 set_global_routing_layer_adjustment M6 0.0
 global_route -congestion_report_file $reports/9_congestion_first.rpt -verbose
 

@@ -31,14 +31,9 @@ add_pdn_connect -grid core -layers {M7 M8}
 # times that pitch still gives 25 cuts at each crossing and keeps the via count down.
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.456 0.456}
 
-# The M5 straps that cross the banks land on their M4 supply pins. Over the banks M6 carries
-# every signal that crosses a column, so the banks get M6 straps of their own at twice the
-# core's pitch in place of the core's, which gives each column about 170 more M6 tracks.
+# The M5 straps that cross the banks land on their M4 supply pins.
 define_pdn_grid -name banks -voltage_domains CORE -macro -cells $macro_master -halo {2.0 2.0 2.0 2.0}
-add_pdn_stripe -grid banks -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 add_pdn_connect -grid banks -layers {M4 M5}
-add_pdn_connect -grid banks -layers {M5 M6}
-add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 pdngen
 check_power_grid -net VDD
