@@ -48,8 +48,8 @@ and was not taken further.
    :header-rows: 1
 
    * - Figure
-     - M6 at 0.25
-     - M6 at 0.10
+     - M6 at 0.25 (first run)
+     - M6 at 0.10 (commit ``da622ed``)
    * - Overflow (tracks)
      - 2,392
      - 6 before repair, 1 on the repaired design
@@ -69,6 +69,8 @@ watch in detailed routing (record 006).
 
 Timing on the global routes was then repaired in the stage (setup at SS,
 then hold with a 5 ps margin, 1,654 hold buffers) and the touched nets were
-routed again. Since then the stage routes the repaired design once more from
-scratch and stops if any gcell edge is over capacity, so that detailed
-routing never starts from an overflow.
+routed again. Since commit ``122d26b`` the stage routes the repaired design
+once more from scratch, and make starts the detailed route only when that
+route's congestion table shows no overflow. The check read 2,392 on the log of
+this first route and 0 on the later one, as it should. Record 008 takes M6
+further, to no reserve.

@@ -6,3 +6,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 005,2026-12-20,3f3b6d1,global route,0.0,0.0,6.8,1,,,"M6 adjustment 0.10 over the bank columns: overflow 2392 to 1 track; worst setup +62.9 ps after repair"
 006,2026-12-20,da622ed,detailed route,,,,,0,,"columns moved off the M5 tracks at their pin edges: 2880 markers to 0 after three router calls"
 007,2026-12-20,da622ed,whole sign-off,0.0,0.0,4.0,,0,,"SIGNOFF FAIL: slack, clocks, routing, drc, lvs pass; ir 3.85% VDD and 7.48% VSS, 62 slew misses, 11 unread inputs"
+008,2026-12-20,4822d3f,sign-off --only,0.0,0.0,7.6,0,0,,"ir 1.75% VDD 2.18% VSS on the 2 um M8 and M9 straps (122d26b); electrical and slack pass after the repair stage on extracted routes; setup +116 ps"
+009,2026-12-20,4368eba,sign-off,0.0,0.0,3.6,0,0,,"SIGNOFF FAIL: ir VDD 4.87% VSS 5.36% with the banks' own M6 straps at 10.8 um, record; 27 checks passed; setup +92.2 ps; power 104.4 mW"
