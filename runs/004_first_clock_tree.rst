@@ -66,9 +66,9 @@ pins is sized to the mean register arrival at SS. The hold margin is 5 ps.
      - +5.1 ps
 
 The tree has 938 buffers on LVT BUFx4 to BUFx24, with the clock wires priced
-on M5. Shift hold, repaired in its own session with ``scan_en`` held on the 14,829 flops'
-scan enables only, found no miss beyond the 5 ps margin, because the
-functional repair had already padded the scan links.
+on M5. The shift-mode hold repair, a stage of its own with ``scan_en`` held
+on the 14,829 flops' scan enables only, found no miss beyond the 5 ps margin,
+because the functional repair had already padded the scan links.
 
 Setup slack fell from +98 to +16.9 ps. The repair now keeps synthesis's pin
 order and logic (no pin swaps or rebuilt cones), so the netlist stays easy
