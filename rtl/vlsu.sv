@@ -23,6 +23,7 @@ module vlsu
   input  logic [1:0]   vi_cmd_eew,
   input  logic [2:0]   vi_cmd_nf,
   input  logic [4:0]   vi_cmd_vreg,
+  input  logic [1:0]   vi_cmd_emul,
   output logic         vi_done_valid,
   output logic [6:0]   vi_done_seq,
 
@@ -85,6 +86,7 @@ module vlsu
   logic reset;
   logic port_open;
   logic scalar_open;
+  logic l2_draining;
 
   // Every handshake output is gated by port_open, which falls with the first reset stage and
   // rises only after the second has released. The scalar port has its own copy at the west
@@ -93,8 +95,12 @@ module vlsu
     reset_first <= ~rst_n;
     reset <= reset_first;
     port_open <= rst_n & ~reset_first;
-    scalar_open <= rst_n & ~reset_first;
   end
+
+  // The L2 may still owe vector line writes accepted before a reset, so scalar accesses wait
+  // until it has been seen idle. Otherwise a scalar store could land before such a write.
+  always_ff @(posedge clk)
+    scalar_open <= rst_n & ~reset_first & ~reset & ~l2_draining;
 
   assign sc_ready = scalar_open;
 
@@ -138,6 +144,7 @@ module vlsu
     .vi_cmd_eew(vi_cmd_eew),
     .vi_cmd_nf(vi_cmd_nf),
     .vi_cmd_vreg(vi_cmd_vreg),
+    .vi_cmd_emul(vi_cmd_emul),
     .queue_valid(queue_valid),
     .queue_cmd(queue_cmd),
     .queue_ready(queue_ready)
@@ -413,6 +420,7 @@ module vlsu
     .l2_rsp_write(l2_rsp_write),
     .l2_rsp_data(l2_rsp_data),
     .l2_idle(l2_idle),
+    .draining(l2_draining),
     .fill_valid(fill_valid),
     .fill_slot(fill_slot),
     .fill_data(fill_data),

@@ -19,6 +19,7 @@ module vlsu_cmd_queue
   input  logic [1:0]  vi_cmd_eew,
   input  logic [2:0]  vi_cmd_nf,
   input  logic [4:0]  vi_cmd_vreg,
+  input  logic [1:0]  vi_cmd_emul,
 
   output logic        queue_valid,
   output vlsu_cmd_t   queue_cmd,
@@ -67,6 +68,7 @@ module vlsu_cmd_queue
   assign incoming.eew = vi_cmd_eew;
   assign incoming.nf = vi_cmd_nf;
   assign incoming.vreg = vi_cmd_vreg;
+  assign incoming.emul = vi_cmd_emul;
 
   // entries written from the pins
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry

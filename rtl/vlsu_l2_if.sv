@@ -43,6 +43,7 @@ module vlsu_l2_if
   input  logic                  l2_rsp_write,
   input  logic [511:0]          l2_rsp_data,
   input  logic                  l2_idle,
+  output logic                  draining,
 
   // fills and acknowledgements
   output logic                  fill_valid,
@@ -151,7 +152,6 @@ module vlsu_l2_if
   response_t response_skid;
   logic      response_valid;
   logic      response_skid_valid;
-  logic      draining;
   logic      idle_q;
   logic      take;
   logic      keep;

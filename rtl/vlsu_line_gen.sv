@@ -133,7 +133,6 @@ module vlsu_line_gen
   logic [39:0] start_address;
   logic [39:0] last_address;
   logic [39:0] element_step;
-  logic [12:0] group_bytes;
   logic [5:0]  strided_offset;
   vlsu_walk_t  walk_in;
   logic        kind_load;
@@ -150,7 +149,6 @@ module vlsu_line_gen
   assign start_address = cmd.base + start_bytes;
   assign last_address = cmd.base + end_bytes - 40'd1;
   assign element_step = cmd.stride - (40'(cmd.nf) << cmd.eew);
-  assign group_bytes = 13'(cmd.vl) << cmd.eew;
   assign strided_offset = cmd.base[5:0] + 6'(cmd.vstart[5:0] * cmd.stride[5:0]);
 
   assign walk_in.half_mode = ~cmd.strided & cmd.nf == 3'd0;
@@ -160,15 +158,7 @@ module vlsu_line_gen
   assign walk_in.vstart = cmd.vstart;
   assign walk_in.vreg = cmd.vreg;
 
-  always_comb
-    if (group_bytes <= 13'd64)
-      walk_in.group = 2'd0;
-    else if (group_bytes <= 13'd128)
-      walk_in.group = 2'd1;
-    else if (group_bytes <= 13'd256)
-      walk_in.group = 2'd2;
-    else
-      walk_in.group = 2'd3;
+  assign walk_in.group = cmd.emul;
 
   always_comb
     if (walk_in.half_mode)

@@ -25,6 +25,7 @@ package vlsu_pkg;
     logic [1:0]  eew;
     logic [2:0]  nf;
     logic [4:0]  vreg;
+    logic [1:0]  emul;
   } vlsu_cmd_t;
 
   // An op as the access walkers see it. The step is kept as its low six bits and two
