@@ -86,6 +86,10 @@ Ports
      - 5
      - in
      - First vector register of the destination or source
+   * - ``vi_cmd_emul``
+     - 2
+     - in
+     - Registers per field group as a power of two: 0 is 1, 1 is 2, 2 is 4, 3 is 8
    * - ``vi_done_valid``, ``vi_done_seq``
      - 1, 7
      - out
@@ -229,12 +233,16 @@ with the address taken modulo 2^40. Vector issue sends only addresses aligned
 to ``size``, and segment ops whose fields do not overlap.
 
 In the register file, field f uses a register group that starts at register
-``vreg + f * G``. G is 1 when ``nf`` is 0, and otherwise the smallest of 1, 2,
-4 and 8 that holds ``vl * size`` bytes. Element i of a field lies at byte
-``i * size`` of its group, which is register ``i * size / 64`` of the group at
-byte ``i * size mod 64``. Vector issue keeps ``vl * size`` at or below 512
-bytes for an op without segments, ``fields * G`` at or below 8 for a segment
-op, and the groups within registers 0 to 31.
+``vreg + f * EMUL``, where EMUL is ``1 << vi_cmd_emul``, the op's effective
+LMUL for its data. A fractional EMUL is sent as 1. Element i of a field lies
+at byte ``i * size`` of its group, which is register ``i * size / 64`` of the
+group at byte ``i * size mod 64``. Vector issue keeps ``vl * size`` at or
+below ``EMUL * 64`` bytes, ``fields * EMUL`` at or below 8, and the groups
+within registers 0 to 31.
+
+EMUL can't be derived from ``vl``, because ``vl`` may lie well below VLMAX.
+For example, ``vlseg2e32.v v8`` with ``vl`` of 8 puts field 1 in v9 at
+LMUL 1 (``vi_cmd_emul`` 0) and in v10 at LMUL 2 (``vi_cmd_emul`` 1).
 
 An op with ``vl`` of 0, or with ``vstart`` at or above ``vl``, touches no
 memory and no register and completes with ``vi_done``.
@@ -400,10 +408,13 @@ cycle n:
   accepted by cycle n - 8 - ``(vl - vstart) * fields``.
 
 A scalar load never waits for an older vector load, and a vector op never
-waits for an older scalar load. The core sends a vector store on the command
-port only after every older scalar access has had a verdict that is not a
-stall. Younger vector loads and packets may go ahead of a scalar load that is
-still being checked.
+waits for an older scalar load in the block. The core sends a vector store
+on the command port only after every older scalar access has had a verdict
+that is not a stall, and every older scalar load has received its data.
+Without the second condition, a scalar load that misses its cache could
+return the line written by the younger vector store, because the block keeps
+no record of scalar loads. Younger vector loads and packets may go ahead of a
+scalar load that is still being checked or is still waiting for its data.
 
 Store buffer mirror
 -------------------
@@ -450,11 +461,21 @@ at 0.
    * - ``l2_req_valid`` after reset
      - No request leaves before ``l2_idle`` has been high in some cycle after
        the reset. Until then every L2 response is taken and dropped.
+   * - ``sc_ready`` after reset
+     - ``sc_ready`` also stays low until ``l2_idle`` has been seen. If j is
+       the first cycle from m + 2 on with ``l2_idle`` high, ``sc_ready`` may
+       rise from cycle j + 3 and no earlier.
 
 The scalar pipe, its store buffer and the vector unit share this reset and
 drop whatever they had outstanding with the block. The L2 does not share it,
 and may answer requests made before the reset afterwards. Those responses
 are taken and dropped, so they never fill a slot reused after the reset.
+
+The range table is empty after the reset, but a vector line write that the
+L2 accepted before it may not have been performed yet. A scalar store to that
+line would pass it and then be overwritten, and a scalar load could read the
+old data. Holding ``sc_ready`` low until ``l2_idle`` has been seen keeps every
+scalar access behind those writes.
 
 Where requests meet
 -------------------
@@ -469,8 +490,15 @@ Where requests meet
      - The scalar access stalls until the store's last acknowledgement
    * - Vector load, then overlapping scalar store
      - The scalar store stalls until the load's last fill
-   * - Vector load, then scalar load; scalar load, then vector op
+   * - Vector load, then scalar load; scalar load, then vector load
      - Free
+   * - Scalar load, then vector store of its bytes
+     - The core sends the store only after the load has its data, so the load
+       returns the old value
+   * - Vector line write accepted by the L2 before a reset, then scalar
+       access of its line
+     - ``sc_ready`` stays low until ``l2_idle`` has been seen, so the access
+       comes after the write
    * - Scalar store in the mirror, then vector load of its line
      - The load returns the store's bytes
    * - Scalar store in the mirror, then vector store of its bytes
