@@ -1,4 +1,4 @@
-# Floorplan and scan targets of a placed database (make check-floorplan); it failed as it should on build/bad/6_detail_place.odb, a copy with one bank set to R0 (read_db, setOrient R0, write_db).
+# Floorplan, outline and scan targets of a placed or final database (make check-floorplan, make checks); it failed as it should on build/bad/6_detail_place.odb, a copy with one bank set to R0 (read_db, setOrient R0, write_db), on build/checks/bad/12_final_si.odb, a copy with one flop's SI moved to another chain, and against a frozen outline of 155 x 187 um.
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -15,21 +15,42 @@ set core [$block getCoreArea]
 set core_width [um [$core dx]]
 set core_height [um [$core dy]]
 
-# utilization: cells, taps and macros over the core; scan flops, taps and port buffers
-# come after the outline was sized at 46%, so 3 points either way are allowed
+# utilization: cells, taps and macros over the core, without the fillers of the final
+# database; scan flops, taps and port buffers come after the outline was sized at 46%, so
+# 3 points either way are allowed
 set area 0.0
 set macros {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} continue
     set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
     if {[$master isBlock]} { lappend macros $inst }
 }
 set utilization [expr {100.0 * $area / ($core_width * $core_height)}]
 judge utilization [expr {abs($utilization - 46.0) <= 3.0}] [format "%.1f%% of the core, target 46 +- 3" $utilization]
 
-# aspect: the core is 1.2 times as tall as it is wide
+# aspect: the core and the die are 1.2 times as tall as they are wide
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
 set aspect [expr {$core_height / $core_width}]
-judge aspect [expr {abs($aspect - 1.2) <= 0.02}] [format "height over width %.3f, target 1.2 +- 0.02" $aspect]
+set die_aspect [expr {$die_height / $die_width}]
+judge aspect [expr {abs($aspect - 1.2) <= 0.02 && abs($die_aspect - 1.2) <= 0.02}] \
+    [format "height over width %.3f (core), %.3f (die), target 1.2 +- 0.02" $aspect $die_aspect]
+
+# outline: the die keeps the frozen width and height, given in um in scripts/frozen_outline.txt
+set outline [format "die %.3f x %.3f um, %.1f um2" $die_width $die_height [expr {$die_width * $die_height}]]
+set frozen_file [file join [file dirname [info script]] frozen_outline.txt]
+if {[file exists $frozen_file]} {
+    set file [open $frozen_file]
+    lassign [regexp -all -inline {[0-9.]+} [read $file]] frozen_width frozen_height
+    close $file
+    if {$frozen_height eq ""} { error "floorplan check: $frozen_file gives no width and height" }
+    judge outline [expr {[$die dx] == round($frozen_width * $dbu) && [$die dy] == round($frozen_height * $dbu)}] \
+        [format "%s, frozen %.3f x %.3f um, %.1f um2" $outline $frozen_width $frozen_height [expr {$frozen_width * $frozen_height}]]
+} else {
+    set unfrozen 1
+    puts [format "%-5s %-28s %s" skip outline "$outline, not compared: no frozen outline yet"]
+}
 
 # keep-outs: each macro has a halo of 2 um or more, and no row and no cell lies in it
 set halo 2.0
@@ -138,11 +159,12 @@ judge pin-sides [expr {$counted > 0 && ![llength $misplaced]}] \
     "$counted signal pins, [llength $misplaced] off their edge, region or layers[expr {[llength $misplaced] ? ", such as [lindex $misplaced 0]" : ""}]"
 
 # scan chains: scan_in[i] through SI and QN to scan_out[i], every scan flop on one chain;
-# port buffers may stand at either end
+# port buffers may stand at either end, and after routing the links also carry hold
+# buffers and now and then a pair of inverters from repair
 proc through_buffers {net} {
     set nets [list $net]
     foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} [[[$iterm getInst] getMaster] getName]]} {
             lappend nets {*}[through_buffers [[[$iterm getInst] findITerm Y] getNet]]
         }
     }
@@ -195,7 +217,8 @@ foreach flop [dict keys $visited] {
 }
 judge scan-enable [expr {!$unenabled}] "$unenabled scan flops whose SE is not on scan_en"
 
-# routing layers: the flow routes signals on M1 to M7, and no signal pin lies above M7
+# routing layers: the flow routes signals on M1 to M7, no signal pin lies above M7, and
+# once routed no signal wire or via reaches above it
 set settings [lmap file [glob flow/*.tcl] { set f [open $file]; set text [read $f]; close $f; set text }]
 set ranges [regexp -all -inline {set_routing_layers\s+-signal\s+(\S+)-(\S+)} [join $settings \n]]
 set wide {}
@@ -207,8 +230,28 @@ foreach bterm [$block getBTerms] {
         foreach box [$pin getBoxes] { if {[[$box getTechLayer] getRoutingLevel] > 7} { incr high_pins } }
     }
 }
-judge routing-layers [expr {[llength $ranges] && ![llength $wide] && !$high_pins}] \
-    "[expr {[llength $ranges] / 3}] signal layer settings, [llength $wide] above M7, $high_pins signal pins above M7"
+set routed 0
+set high_shapes 0
+set shape [odb::dbShape]
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    incr routed
+    set walk [odb::dbWireShapeItr]
+    $walk begin [$net getWire]
+    while {[$walk next $shape]} {
+        if {![$shape isVia]} {
+            set layer [$shape getTechLayer]
+        } elseif {[$shape getTechVia] ne "NULL"} {
+            set layer [[$shape getTechVia] getTopLayer]
+        } else {
+            set layer [[$shape getVia] getTopLayer]
+        }
+        if {[$layer getRoutingLevel] > 7} { incr high_shapes }
+    }
+}
+judge routing-layers [expr {[llength $ranges] && ![llength $wide] && !$high_pins && !$high_shapes}] \
+    "[expr {[llength $ranges] / 3}] signal layer settings, [llength $wide] above M7, $high_pins signal pins above M7, $routed routed nets with $high_shapes shapes above M7"
 
-puts [expr {$failures ? "floorplan check: $failures failed" : "floorplan check: all passed"}]
+set open [expr {[info exists unfrozen] ? ", outline not compared (not frozen)" : ""}]
+puts [expr {$failures ? "floorplan check: $failures failed$open" : "floorplan check: all passed$open"}]
 exit [expr {$failures ? 1 : 0}]
