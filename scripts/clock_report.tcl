@@ -1,4 +1,4 @@
-# Clock tree of a database at one corner (make clock-report); it failed as it should on build/bad/7_cts.odb, a copy with one bank leaf set to BUFx2 (replace_cell, write_db).
+# Clock tree of a database at one corner (make clock-report, make checks); it failed as it should on build/bad/7_cts.odb, a copy with one bank leaf set to BUFx2 (replace_cell, write_db), and on build/checks/bad/12_final_clock.odb, a copy with the 1,040 LVT tree buffers set to RVT (swapMaster), at 374 ps of insertion at SS.
 source flow/common.tcl
 set corner $::env(CLOCK_CORNER)
 set ::clock_tree_built 1
@@ -8,14 +8,16 @@ read_sdc constraints/vlsu_func.sdc
 set_cell_rules
 set_wire_values
 set block [ord::get_db_block]
+set out_dir [expr {[info exists ::env(CLOCK_OUT)] ? $::env(CLOCK_OUT) : $pnr_dir}]
+file mkdir $out_dir/reports
 
 # Parasitics from the furthest step the database has reached
 set clock_net [[$block findBTerm clk] getNet]
 set routed [expr {[[lindex [$clock_net getITerms] 0] getNet] ne "NULL" && [$clock_net getWire] ne "NULL"}]
 if {$routed} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $pnr_dir/clock_$corner.spef
-    read_spef $pnr_dir/clock_$corner.spef
+    write_spef $out_dir/clock_$corner.spef
+    read_spef $out_dir/clock_$corner.spef
     set source extracted
 } elseif {[llength [$clock_net getGuides]]} {
     estimate_parasitics -global_routing
@@ -64,9 +66,19 @@ set worst_slew [lindex [lsort -real -decreasing -index 0 $slews] 0]
 
 # Limits: clock pin slew at TT within ASAP7's 60 ps, and every bank pin inside the span of
 # the register arrivals, which is what balancing the bank leaves to the register leaves means.
+# Skew stays within the 40 ps that the tree is built to. Insertion stays within a quarter of
+# the period (312 ps): the sc_ outputs have 405 ps inside the block for the latency, the
+# flop's clock-to-output delay and the wire to the pin, and this leaves over 90 ps for the
+# last two.
 set misses {}
 if {$corner eq "TT" && [lindex $worst_slew 0] > 60.0} {
     lappend misses [format "clock pin slew %.1f ps at %s, over 60 ps" {*}$worst_slew]
+}
+if {$latest - $earliest > 40.0} {
+    lappend misses [format "skew %.1f ps, over 40 ps" [expr {$latest - $earliest}]]
+}
+if {$latest > 312.0} {
+    lappend misses [format "insertion %.1f ps, over 312 ps" $latest]
 }
 foreach bank $banks {
     lassign $bank time pin
@@ -75,7 +87,7 @@ foreach bank $banks {
     }
 }
 
-set report [open $pnr_dir/reports/clock_$corner.txt w]
+set report [open $out_dir/reports/clock_$corner.txt w]
 foreach channel [list stdout $report] {
     puts $channel "corner $corner, [file tail $::env(CHECK_DB)], parasitics from $source, arrivals midway between early and late"
     puts $channel [format "registers            %d" [llength $registers]]
@@ -89,4 +101,6 @@ foreach channel [list stdout $report] {
     foreach miss $misses { puts $channel "miss: $miss" }
 }
 close $report
-if {[llength $misses]} { error "clock report: [llength $misses] misses at $corner" }
+set summary [format "skew %.1f ps, insertion %.1f to %.1f ps, slew %.1f ps" [expr {$latest - $earliest}] $earliest $latest [lindex $worst_slew 0]]
+if {[llength $misses]} { error "clock report: [llength $misses] misses at $corner, $summary" }
+puts "clock report: $corner passed, $summary"
