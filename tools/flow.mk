@@ -25,6 +25,9 @@ IMAGE_RUN = QT_QPA_PLATFORM=offscreen $(PIN) openroad -no_init -threads $(THREAD
 # equivalence of the placed netlist with the RTL: gatesyn's reference, then eqcheck
 EQCHECK_RUN = RTL_FILES="$(RTL_FILES)" THREADS=$(THREADS) $(PIN) tclsh tools/eqcheck.tcl
 
+# control outputs after reset, four-state in Poppy, on the RTL and the synthesized netlist
+RESET_X_RUN = $(PIN) sh tools/reset_x.sh
+
 # sign-off: checks chosen by the Makefile, and the early checks on the placed DEF
 SIGNOFF_RUN = $(PIN) signoff run signoff/vlsu.toml -j $(THREADS)
 EARLY_RUN = $(SIGNOFF_RUN) --out build/signoff/vlsu.early --early
