@@ -4,10 +4,10 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 proc um {value} { expr {$value / double($::dbu)} }
 
-set failures 0
+set failures {}
 proc judge {name ok detail} {
     puts [format "%-5s %-28s %s" [expr {$ok ? "pass" : "FAIL"}] $name $detail]
-    if {!$ok} { incr ::failures }
+    if {!$ok} { lappend ::failures "$name $detail" }
 }
 
 set die [$block getDieArea]
@@ -253,5 +253,9 @@ judge routing-layers [expr {[llength $ranges] && ![llength $wide] && !$high_pins
     "[expr {[llength $ranges] / 3}] signal layer settings, [llength $wide] above M7, $high_pins signal pins above M7, $routed routed nets with $high_shapes shapes above M7"
 
 set open [expr {[info exists unfrozen] ? ", outline not compared (not frozen)" : ""}]
-puts [expr {$failures ? "floorplan check: $failures failed$open" : "floorplan check: all passed$open"}]
-exit [expr {$failures ? 1 : 0}]
+if {[llength $failures]} {
+    puts "floorplan check: [llength $failures] failed$open: [join $failures {; }]"
+    exit 1
+}
+puts [format "floorplan check: all passed$open; utilization %.1f%%, %s, chains of %d to %d flops" \
+    $utilization $outline [tcl::mathfunc::min {*}$lengths] [tcl::mathfunc::max {*}$lengths]]
