@@ -122,8 +122,36 @@ clock-report: $(CLOCK_DB)
 power-sources: $(PNR_DIR)/2_pdn.odb
 	CHECK_DB=$< $(PNR_RUN) scripts/power_sources.tcl
 
+# The project's own checks of the final database and netlists, for the targets that sign-off
+# does not measure. They read what the flow has built and build nothing, so a missing input
+# fails its check. Every check runs and prints one line, and the target fails if any failed.
+.PHONY: checks
+CHECKS_DIR := build/checks
+FINAL_DB := $(PNR_DIR)/12_final.odb
+SCAN_NETLIST ?= $(firstword $(wildcard $(PNR_DIR)/12_final.v) $(PLACED_NETLIST))
+SCAN_FILES = SCAN_NETLIST=$(SCAN_NETLIST) SCAN_LENGTHS=$(CHECKS_DIR)/scan_lengths.txt
+
+# $(call check,NAME,COMMAND): run one check into its log, print its verdict and last line
+define check
+	@{ $(2); } > $(CHECKS_DIR)/$(1).log 2>&1; status=$$?; \
+	 printf '%-5s %-11s %s\n' $$([ $$status = 0 ] && echo pass || echo FAIL) $(1) "$$(tail -n 1 $(CHECKS_DIR)/$(1).log)"; \
+	 [ $$status = 0 ] || echo $(1) >> $(CHECKS_DIR)/failed
+endef
+
+checks:
+	@mkdir -p $(CHECKS_DIR); rm -f $(CHECKS_DIR)/failed; date +%s > $(CHECKS_DIR)/start
+	$(call check,floorplan,CHECK_DB=$(FINAL_DB) $(PNR_RUN) scripts/check_floorplan.tcl)
+	$(call check,slvt,CHECK_DB=$(FINAL_DB) $(PNR_RUN) scripts/check_slvt.tcl)
+	$(call check,clock_SS,CHECK_DB=$(FINAL_DB) CLOCK_CORNER=SS CLOCK_OUT=$(CHECKS_DIR) $(PNR_RUN) scripts/clock_report.tcl)
+	$(call check,clock_TT,CHECK_DB=$(FINAL_DB) CLOCK_CORNER=TT CLOCK_OUT=$(CHECKS_DIR) $(PNR_RUN) scripts/clock_report.tcl)
+	$(call check,clock_FF,CHECK_DB=$(FINAL_DB) CLOCK_CORNER=FF CLOCK_OUT=$(CHECKS_DIR) $(PNR_RUN) scripts/clock_report.tcl)
+	$(call check,scan_shift,$(SCAN_FILES) $(PNR_RUN) scripts/scan_chains.tcl && $(SCAN_FILES) THREADS=$(THREADS) $(PIN) sh scripts/scan_shift.sh)
+	$(call check,reset_x,$(RESET_X_RUN) $(NETLIST))
+	@echo "checks: $$(( $$(date +%s) - $$(cat $(CHECKS_DIR)/start) )) s"
+	@test ! -f $(CHECKS_DIR)/failed || { echo "checks failed: $$(paste -sd ' ' $(CHECKS_DIR)/failed)"; exit 1; }
+
 # the whole sign-off of the base revision, from the GDS on
-signoff: $(FINAL_GDS) clock-report
+signoff: $(FINAL_GDS) clock-report checks
 	$(SIGNOFF_RUN) --out build/signoff/full
 
 model:
