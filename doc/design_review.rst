@@ -191,3 +191,79 @@ through in the same way.
      - The interface now defines in flight up to the end of the walk, which
        only makes the verdict more cautious
      - ``tb run limits``
+   * - L6
+     - A scalar check whose ``vseq`` lies 64 or more ahead of the next
+       sequence number that the table expects is taken as one behind the
+       table, so it passes while older ops are not in the table yet.
+     - High
+     - The scalar pipe presents a check only while at most 63 older ops and
+       packets are incomplete
+     - The bench's assertion on every check, and ``tb run review`` (70 loads
+       held by ``rf_wr_ready``, then a scalar load and store)
+
+Second review of the plan
+-------------------------
+
+A second reading of the plan against the requirements gave five more cases.
+Each was run on the design as it stood, and the result column says what
+followed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 28 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - The command carried no EMUL, so segment fields were placed at a group
+       size derived from ``vl``. ``vlseg2e32.v v8`` with ``vl`` of 8 puts
+       field 1 in v9 at LMUL 1 and in v10 at LMUL 2, and both look the same
+       at the port.
+     - High
+     - New input ``vi_cmd_emul``, and field f uses the group at
+       ``vreg + f * EMUL``. The reference model takes EMUL from the command
+       too, since one written from the old port list would repeat the fault.
+     - ``tb run review`` (that op at EMUL 1, 2 and 4, loads and stores), and
+       EMUL above the least in half of the random ops
+   * - S2
+     - A store whose acknowledgement comes 300 cycles late, with 127 short
+       loads behind it, lets the numbers come round although few ops are
+       ever outstanding. A scalar load of the store's line with the wrapped
+       ``vseq`` then passes.
+     - High
+     - None needed: the span rule (finding L1) already bounds numbers by
+       the oldest incomplete op, not by a count. The case held on the design.
+     - ``tb run review`` (that sequence, with scalar loads of the line), and
+       the span assertion on every command
+   * - S3
+     - A scalar load passes its check and misses its cache. A younger vector
+       store to the same bytes is sent and its line write reaches the L2
+       first, so the load returns the younger data.
+     - High
+     - The core sends a vector store only after every older scalar load has
+       its data, which tightens finding L2. The table of meeting requests
+       now gives the old value as the outcome.
+     - ``tb run review`` (a missing load, then a vector store of its bytes),
+       misses in ``tb run backpressure`` and ``tb run random``, and the
+       dispatch assertion in every run
+   * - S4
+     - After a reset the range table is empty, but the L2 may still owe a
+       vector line write accepted before it. A scalar store to that line
+       goes ahead and is overwritten when the old write is performed.
+     - High
+     - ``sc_ready`` stays low after a reset until ``l2_idle`` has been seen
+     - ``tb run reset`` (a line write owed over a reset, then a scalar store
+       and load of its line), and the ``sc_ready`` bound after every reset
+   * - S5
+     - Three masked eight-register stores behind a mirror entry give 24
+       partial lines, more than the 16 masks, and ``rf_rsp`` has no ready to
+       hold data when no mask is free.
+     - High
+     - None needed: a completing line write waits for a free mask, and the
+       register file interface issues a read only when its response buffer
+       has room, so no response is lost. The case held on the design.
+     - ``tb run review`` (those three stores with every other element
+       masked off)

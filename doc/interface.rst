@@ -1,5 +1,5 @@
 Vector load-store unit: interface specification
-==============================================
+===============================================
 
 The block sits between vector issue (north), the vector register file
 (south), the L2 link (east) and the scalar pipe (west) of one RV64 core. All
@@ -376,7 +376,10 @@ The verdict is a stall if, at the compare in cycle n + 2, any of these holds:
   flight.
 
 An op is older than the access when its sequence number comes before
-``sc_chk_vseq``. Overlap is judged on 64-byte lines: the access overlaps an
+``sc_chk_vseq``. The scalar pipe presents a check only while at most 63 older
+ops and packets are incomplete, so that ``sc_chk_vseq`` lies at most 63
+ahead of the oldest of them. An access further ahead waits in the scalar
+pipe, because the block would take it for one behind the range table. Overlap is judged on 64-byte lines: the access overlaps an
 op when its line lies between the first and the last line of the op's
 extent. The extent covers every byte from field 0 of element 0 to the last
 field of element ``vl - 1``, masks and ``vstart`` ignored. With a negative
