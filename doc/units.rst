@@ -1,5 +1,5 @@
 Vector load-store unit: unit contract
-====================================
+=====================================
 
 This document fixes the signals between the units of ``vlsu``. Each unit is
 one module in its own file under ``rtl/``. The port-level behaviour is in
