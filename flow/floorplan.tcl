@@ -219,9 +219,13 @@ tapcell -distance 20 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
 
 # The crossbar channels carry most of the wiring between the banks, and the macro pins need
 # room for hold buffers later, so cells there are held to half the density of the rows.
-foreach channel [list $store_channel $load_channel] {
+# The south end of the load channel is left free, for the register file write register and its
+# skid buffer next to their pins: held to half density there, half of them went east of the
+# load columns, and their nets overflowed in the die's margin under the east column.
+set write_end [expr {$core_bottom + 30.0}]
+foreach channel [list $store_channel $load_channel] bottom [list $core_bottom $write_end] {
     lassign $channel left right
-    set blockage [odb::dbBlockage_create $block [dbu [expr {$left + $halo}]] [dbu $core_bottom] [dbu [expr {$right - $halo}]] [dbu $banks_top]]
+    set blockage [odb::dbBlockage_create $block [dbu [expr {$left + $halo}]] [dbu $bottom] [dbu [expr {$right - $halo}]] [dbu $banks_top]]
     $blockage setMaxDensity 50
 }
 
