@@ -13,10 +13,11 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 proc um {value} { expr {$value / double($::dbu)} }
 proc dbu {value} { expr {round($value * $::dbu)} }
 
-# Outline. The core holds the synthesized cells at 46% with the macros, height over width 1.2.
-# Flops count at the area of their scan twins, since the swap follows at once.
-set utilization 0.46
-set aspect 1.2
+# Outline, frozen at RTL freeze. It was sized from the first synthesis so that the synthesized
+# cells, flops at the area of their scan twins, and the macros fill 46% of a core 1.2 times as
+# tall as it is wide. The utilization of the netlist at hand is only reported.
+set core_width 154.332
+set core_height 185.220
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -34,9 +35,6 @@ foreach inst [$block getInsts] {
 set site [[$db findMaster TAPCELL_ASAP7_75t_L] getSite]
 set site_width [um [$site getWidth]]
 set row_height [um [$site getHeight]]
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {ceil(sqrt($core_target / $aspect) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width * $aspect / $row_height) * $row_height}]
 set margin [expr {8 * $row_height}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
