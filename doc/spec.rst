@@ -383,6 +383,12 @@ it is built and driven afterwards by leaf buffers of their own, balanced to
 the register leaves. No port register sits on those leaves, which keeps the
 macro load away from the clock of the port registers.
 
+The tree is built to at most 40 ps of skew, and the project's clock report
+holds it to that at every corner. It also holds the insertion delay to a
+quarter period (312 ps) at every corner, which leaves the ``sc_`` outputs,
+whose inside budget is 405 ps, at least 90 ps for the flop and the wire to
+the pin, and it holds the slew at the clock pins to 60 ps at typical.
+
 Every register group with an enable sits behind a clock gate
 (``vlsu_clock_gate``). These are the table and mirror entries, the forwarding
 records, the queue entries, the L2 and register file data registers and the
@@ -400,12 +406,14 @@ latencies in cycles. After reset every table, queue and slot is empty. The
 scalar pipe, its store buffer and the vector unit share this reset, and the L2
 does not. Before it sends its first request, the block accepts and discards
 L2 responses until ``l2_idle`` is high. A response to a request made before
-the reset can then never fill a slot reused after it.
+the reset can then never fill a slot reused after it. ``sc_ready`` also stays
+low until then, because the L2 may still owe a vector line write accepted
+before the reset, and a scalar store to that line must not land before it.
 
 Every flop is a scan flop (``SDFH``). Its output is inverted, and each chain
 inverts once per flop. The flops are stitched by placement into 16
-chains of nearly equal length, about 625 flops each for the planned 10,000
-flops, which takes 6.25 us to shift in at 100 MHz. In shift mode the
+chains of nearly equal length, about 926 flops each for the 14,820 flops of
+the frozen RTL, which takes 9.26 us to shift in at 100 MHz. In shift mode the
 ICGs pass the clock through their test pin, and the timer used by the flow
 does not carry a clock through that path. The flow therefore repairs shift
 hold in a session of its own, with ``scan_en`` held at 1 on the flops' scan
