@@ -150,9 +150,13 @@ checks:
 	@echo "checks: $$(( $$(date +%s) - $$(cat $(CHECKS_DIR)/start) )) s"
 	@test ! -f $(CHECKS_DIR)/failed || { echo "checks failed: $$(paste -sd ' ' $(CHECKS_DIR)/failed)"; exit 1; }
 
-# the whole sign-off of the base revision, from the GDS on
-signoff: $(FINAL_GDS) clock-report checks
-	$(SIGNOFF_RUN) --out build/signoff/full
+# The whole sign-off of the base revision, from the GDS on: the project's checks, then the
+# sign-off command even if a check failed, so that one run reports every miss.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+signoff: $(FINAL_GDS)
+	@status=0; $(MAKE) --no-print-directory checks || status=1; \
+	 $(SIGNOFF_RUN) $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; exit $$status
 
 model:
 	sh model/run.sh
@@ -170,10 +174,10 @@ eqcheck: $(PLACED_NETLIST)
 early: $(PLACED_DEF)
 	$(EARLY_RUN) $(PLACED_DEF)
 
-# continuous integration: sign-off's design and bench checks, then the flow to detailed
-# placement with the floorplan, equivalence and early checks on its results
+# continuous integration: sign-off's design, bench, mutant and coverage checks, then the flow
+# to detailed placement with the floorplan, equivalence and early checks on its results
 ci:
-	$(SIGNOFF_RUN) --only lock,design,bench,mutants --out build/signoff/ci
+	$(SIGNOFF_RUN) --only lock,design,bench,mutants,coverage --out build/signoff/ci
 	$(MAKE) place check-floorplan eqcheck early
 
 clean:
