@@ -466,8 +466,8 @@ at 0.
        the reset. Until then every L2 response is taken and dropped.
    * - ``sc_ready`` after reset
      - ``sc_ready`` also stays low until ``l2_idle`` has been seen. If j is
-       the first cycle from m + 2 on with ``l2_idle`` high, ``sc_ready`` may
-       rise from cycle j + 3 and no earlier.
+       the first cycle from m + 2 on with ``l2_idle`` high, ``sc_ready``
+       rises in cycle j + 3.
 
 The scalar pipe, its store buffer and the vector unit share this reset and
 drop whatever they had outstanding with the block. The L2 does not share it,

@@ -685,13 +685,24 @@ named, and the sizes above are then derived again from it.
    * - Frozen outline
      - 155 by 187 um
      - RTL freeze
-     - not frozen yet
+     - 158.652 by 189.540 um (30,070.9 um2), core 154.332 by 185.220 um
 
 ``RANGE_ENTRIES`` is set once, from the first synthesis, to the value that
 brings the block nearest 50,000 cells, but never below 11. Even 16 entries,
 the top of the range, leave the block about 3,800 cells below the plan, so it
 is 16. The workload run showed that 11 entries give 2.06 cycles per register
 on misaligned one-register loads, so the real floor is 12.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit ``f0c170e``, the last change that the first full
+pass and the second review of the plan called for (``vi_cmd_emul``, and
+``sc_ready`` held after reset until the L2 is idle). The outline is frozen
+with it at 158.652 by 189.540 um, which the first synthesis gave at 46%
+utilization and an aspect of 1.2, and the floorplan script no longer derives
+it from the netlist. After the freeze an RTL change needs a reason from a
+report, a review or a failing test.
 
 Revisions
 ---------
