@@ -38,15 +38,36 @@ Utilization
 The floorplan fills 46.0% of the core with the synthesized cells (flops at
 their scan twins' area) and the macros, and placement reaches 48.0% with the
 port buffers and repair. The clock tree and the hold repair then add about
-800 um2: 9,458 of the 60,928 cells are hold buffers, and 5,962 of them drive
-a flop's scan input directly (a count on the final netlist), where the
-previous flop of the chain had driven it with no logic between. The plan
-counted 9,000 um2 of cells after the tree
-and repair, and the final database holds 9,838 um2, so the final utilization
-is 50.7% against the 46% target. The item stays open in ``signoff/pending``.
-Ordering each chain by clock arrival as well as by place, so that fewer links
-capture later than they launch, is the next step to try. It has not been
-tried.
+800 um2, and 9,458 of the 60,928 cells are hold buffers. The plan counted
+9,000 um2 of cells after the tree and repair, and the final database holds
+9,838 um2, so the final utilization is 50.7% against the 46% target. The
+item stays open in ``signoff/pending``.
+
+To see where the hold buffers go, the tree stage of the same commit was run
+once more with a count of the endpoints within the 5 ps hold margin just
+before its main hold repair (a print added for the run and not kept):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints
+     - Short of hold
+     - Met, within 5 ps
+   * - Flop data inputs (D)
+     - 2,697
+     - 89
+   * - Scan inputs (SI)
+     - 446
+     - 1,728
+   * - Bank inputs
+     - 743
+     - 125
+
+That repair inserted 6,169 buffers for these 5,828 endpoints, and the repair
+on the global routes added most of the rest. The data inputs short of hold
+are the larger share, and the next step is to find which paths they are
+before the repair pads them. The 1,728 scan inputs that meet hold by less
+than the margin cost about as many buffers again. Neither has been tried.
 
 Figures
 -------
