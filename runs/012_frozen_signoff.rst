@@ -64,9 +64,17 @@ before its main hold repair (a print added for the run and not kept):
      - 125
 
 That repair inserted 6,169 buffers for these 5,828 endpoints, and the repair
-on the global routes added most of the rest. The data inputs short of hold
-are the larger share, and the next step is to find which paths they are
-before the repair pads them. The 1,728 scan inputs that meet hold by less
+on the global routes added most of the rest. Nearly all of the data inputs
+short of hold belong to input port registers: the register file response
+entries (1,049), the L2 response register and its skid buffer (1,033), the
+command queue entries (484) and the scalar port registers. Their minimum
+input delay of 0 counts from the mean clock arrival, so a port register
+clocked later than the mean by more than its input buffer's delay misses hold
+at FF. ``l2_rsp_data[5]``, for example, reaches ``response_skid[5]`` through
+14 ps of input buffer, and that flop is clocked 26.5 ps after the reference
+register. Clocking the input port registers ahead of the mean, within the
+30 ps that sign-off's clock check allows, would remove most of these
+buffers, and is the next step. The 1,728 scan inputs that meet hold by less
 than the margin cost about as many buffers again. Neither has been tried.
 
 Figures
