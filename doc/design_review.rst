@@ -104,21 +104,25 @@ listed for the bench) or the flow run that covers each finding.
        tracks.
      - Medium
      - Columns crossed on M6 over 8.4 um of macro, about 2,100 tracks each
-     - First global route (congestion by layer), not yet run
+     - Global route's column report: 1,481 nets on the 1,875 M6 tracks
+       over the east load column and no overflow (run record 012)
    * - R11
      - Macro clock pins (50 fF per macro) on a shared leaf push its slew to
        62 ps against a 60 ps limit.
      - Medium
      - Macro clock pins on leaf buffers of their own, balanced to the
        register leaves, with no port register on them
-     - Clock tree stage and its clock report (clock pin slew, port register arrival spread), not yet run
+     - Clock report at SS, TT and FF: pin slew 29.3 ps and bank leaves
+       -6.4 to +4.7 ps from the register mean at TT; sign-off clocks check (run
+       record 012)
    * - R12
      - With ``scan_en`` on the ICG test pins the flow's timer sees no clock,
        and shift hold of -10 ps at FF goes unrepaired.
      - Medium
      - Shift hold repaired in a session of its own, with ``scan_en`` on the
        flops' scan enables only
-     - Shift hold repair stage, against sign-off's shift hold report, not yet run
+     - Shift hold repair stage, and sign-off's shift hold at FF, +6.2 ps
+       (run record 012)
    * - R13
      - ``vstart`` above ``vl`` underflows the element count, and a 40-bit
        product misses the wrap of a stride of 2^38 with ``vl`` of 5.
