@@ -1,8 +1,8 @@
 #!/bin/sh
-# Control outputs after reset, four-state in Poppy, on the RTL and a netlist (make checks); it failed as it should on build/checks/bad/vlsu_reset_x.v, a copy of the synthesized netlist with the D of reset_first tied to 1'bx.
+# Control outputs after reset, four-state in Poppy, on the RTL and a netlist (make checks); it failed as it should on build/checks/bad/vlsu_reset_x.v, a copy of the synthesized netlist with the D of reset_first tied to 1'bx, and on build/checks/bad/final_reset_x.v, the same change to the final netlist.
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root" || exit 1
-netlist=${1:-build/synth/vlsu.v}
+netlist=${1:-build/pnr/12_final.v}
 out=build/checks/reset_x
 models=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 mkdir -p "$out"
