@@ -146,7 +146,7 @@ checks:
 	$(call check,clock_TT,CHECK_DB=$(FINAL_DB) CLOCK_CORNER=TT CLOCK_OUT=$(CHECKS_DIR) $(PNR_RUN) scripts/clock_report.tcl)
 	$(call check,clock_FF,CHECK_DB=$(FINAL_DB) CLOCK_CORNER=FF CLOCK_OUT=$(CHECKS_DIR) $(PNR_RUN) scripts/clock_report.tcl)
 	$(call check,scan_shift,$(SCAN_FILES) $(PNR_RUN) scripts/scan_chains.tcl && $(SCAN_FILES) THREADS=$(THREADS) $(PIN) sh scripts/scan_shift.sh)
-	$(call check,reset_x,$(RESET_X_RUN) $(NETLIST))
+	$(call check,reset_x,$(RESET_X_RUN) $(PNR_DIR)/12_final.v)
 	@echo "checks: $$(( $$(date +%s) - $$(cat $(CHECKS_DIR)/start) )) s"
 	@test ! -f $(CHECKS_DIR)/failed || { echo "checks failed: $$(paste -sd ' ' $(CHECKS_DIR)/failed)"; exit 1; }
 
