@@ -119,7 +119,7 @@ listed for the bench) or the flow run that covers each finding.
      - With ``scan_en`` on the ICG test pins the flow's timer sees no clock,
        and shift hold of -10 ps at FF goes unrepaired.
      - Medium
-     - Shift hold repaired in a session of its own, with ``scan_en`` on the
+     - Shift hold repaired in a stage of its own, with ``scan_en`` on the
        flops' scan enables only
      - Shift hold repair stage, and sign-off's shift hold at FF, +6.2 ps
        (run record 012)

@@ -416,7 +416,7 @@ chains of nearly equal length, about 926 flops each for the 14,820 flops of
 the frozen RTL, which takes 9.26 us to shift in at 100 MHz. In shift mode the
 ICGs pass the clock through their test pin, and the timer used by the flow
 does not carry a clock through that path. The flow therefore repairs shift
-hold in a session of its own, with ``scan_en`` held at 1 on the flops' scan
+hold in a stage of its own, with ``scan_en`` held at 1 on the flops' scan
 enables only and the gates left to pass the clock as in function. Sign-off
 checks setup and hold in shift mode as it does in function.
 
