@@ -21,7 +21,7 @@ PLACED_NETLIST := $(PNR_DIR)/6_detail_place.v
 FINAL_DEF := $(PNR_DIR)/12_final.def
 FINAL_GDS := $(PNR_DIR)/12_final.gds
 
-.PHONY: synth floorplan place image cts route final gds image-routed clock-report power-sources signoff model check-floorplan eqcheck early ir-placed ci clean FORCE
+.PHONY: synth floorplan place image cts route final gds image-routed clock-report power-sources views signoff model check-floorplan eqcheck early ir-placed ci clean FORCE
 
 synth: $(NETLIST)
 floorplan: $(PNR_DIR)/2_pdn.odb
@@ -122,6 +122,37 @@ clock-report: $(CLOCK_DB)
 power-sources: $(PNR_DIR)/2_pdn.odb
 	CHECK_DB=$< $(PNR_RUN) scripts/power_sources.tcl
 
+# Hand-off views of one revision into build/views/LEVEL: make views VIEW_LEVEL=vlsu or vlsu_eco2.
+# Like the checks, they read the revision's final database and build nothing, so the flow's
+# stages are not prerequisites and a missing input fails.
+VIEW_LEVEL ?= vlsu
+VIEW_FROM_vlsu := $(PNR_DIR)/12_final
+VIEW_FROM_vlsu_eco2 := build/eco2/pnr/final
+VIEW_FROM = $(VIEW_FROM_$(VIEW_LEVEL))
+VIEW_DIR = build/views/$(VIEW_LEVEL)
+VIEW_WORK = $(VIEW_DIR)/work
+
+views:
+	@test -n "$(VIEW_FROM)" || { echo "views: VIEW_LEVEL is vlsu or vlsu_eco2, not '$(VIEW_LEVEL)'"; exit 1; }
+	@for suffix in odb gds v; do test -s $(VIEW_FROM).$$suffix || { echo "views: $(VIEW_FROM).$$suffix is missing"; exit 1; }; done
+	rm -rf $(VIEW_DIR)
+	mkdir -p $(VIEW_DIR)/sdc $(VIEW_WORK)
+	cp $(VIEW_FROM).gds $(VIEW_DIR)/$(TOP).gds
+	cp $(VIEW_FROM).v $(VIEW_DIR)/$(TOP).v
+	cp $(SDC_FILES) $(VIEW_DIR)/sdc/
+
+	@# The timing models are written from the function constraints without the drivers at the
+	@# pins, which the model would otherwise count into every arc, the clock's included.
+	cp $(FUNC_SDC) $(VIEW_WORK)/
+	sed '/^set_driving_cell/d' constraints/vlsu_common.sdc > $(VIEW_WORK)/vlsu_common.sdc
+	@! grep -n set_driving_cell $(VIEW_WORK)/*.sdc || { echo "views: the model constraints still set a driving cell"; exit 1; }
+
+	for corner in SS TT FF; do \
+	    VIEW_CORNER=$$corner VIEW_DIR=$(VIEW_DIR) VIEW_DB=$(VIEW_FROM).odb VIEW_SDC=$(VIEW_WORK)/$(notdir $(FUNC_SDC)) \
+	    $(VIEWS_RUN) flow/views.tcl > $(VIEW_WORK)/views_$$corner.log 2>&1 || { tail -20 $(VIEW_WORK)/views_$$corner.log; exit 1; }; \
+	    grep '^worst slack' $(VIEW_WORK)/views_$$corner.log | sed "s/^/$$corner: /"; done
+	@ls -l $(VIEW_DIR) $(VIEW_DIR)/sdc
+
 # The project's own checks of the final database and netlists, for the targets that sign-off
 # does not measure. They read what the flow has built and build nothing, so a missing input
 # fails its check. Every check runs and prints one line, and the target fails if any failed.
@@ -160,6 +191,12 @@ signoff: $(FINAL_GDS)
 
 model:
 	sh model/run.sh
+
+# ECO revisions: the frozen RTL with the patches of eco/ applied, under build/eco1 and build/eco2
+.PHONY: eco-rtl
+eco-rtl:
+	sh scripts/eco_rtl.sh eco1
+	sh scripts/eco_rtl.sh eco2
 
 check-floorplan: $(PNR_DIR)/6_detail_place.odb
 	CHECK_DB=$(PNR_DIR)/6_detail_place.odb $(PNR_RUN) scripts/check_floorplan.tcl

@@ -1,4 +1,4 @@
-# Sign-off's supply feed points under the planned bumps, written into signoff/vlsu.toml (make power-sources).
+# Sign-off's supply feed points under the planned bumps, written into signoff/vlsu_power.toml (make power-sources).
 read_lef $::env(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
@@ -47,8 +47,8 @@ foreach {net_name offset} {VDD 12.5 VSS 37.5} {
     lappend lines "sources.$net_name = \[\n    [join $points ",\n    "],\n\]"
 }
 
-# The block between the markers in signoff/vlsu.toml is replaced.
-set toml signoff/vlsu.toml
+# The block between the markers in signoff/vlsu_power.toml is replaced.
+set toml signoff/vlsu_power.toml
 set file [open $toml]
 set text [read $file]
 close $file

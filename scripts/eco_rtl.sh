@@ -1,0 +1,38 @@
+#!/bin/sh
+# Copy of the frozen RTL with the ECO patches up to LEVEL applied, and its design description.
+# Files are rewritten only where their content changes, so stamps downstream stay valid.
+level=$1
+case "$level" in
+  eco1) patches="eco/eco1.patch"; revision=1 ;;
+  eco2) patches="eco/eco1.patch eco/eco2.patch"; revision=2 ;;
+  *) echo "FAIL unknown ECO level '$level'"; exit 1 ;;
+esac
+out=build/$level
+work=$out/work
+rm -rf "$work"
+mkdir -p "$work" "$out/rtl" || exit 1
+cp -r rtl "$work/rtl" || exit 1
+for patch in $patches; do
+  patch -s -p1 -d "$work" < "$patch" || { echo "FAIL $patch does not apply"; exit 1; }
+done
+find "$work/rtl" -name '*.orig' -delete
+rsync -rc --delete "$work/rtl/" "$out/rtl/" || exit 1
+rm -rf "$work"
+
+# design description: the base's, with the patched files and the bench's revision
+python3 - "$level" "$revision" <<'PY' || exit 1
+import json, sys
+level, revision = sys.argv[1], sys.argv[2]
+design = json.load(open("design.json"))
+design["files"] = [f"build/{level}/rtl/" + name.split("/", 1)[1] for name in design["files"]]
+design["bench"]["defines"] = [f"VLSU_REVISION={revision}"]
+text = json.dumps(design, indent=2) + "\n"
+path = f"build/{level}/design.json"
+try:
+    old = open(path).read()
+except FileNotFoundError:
+    old = None
+if old != text:
+    open(path, "w").write(text)
+PY
+echo "$level: RTL with $patches"

@@ -1,0 +1,42 @@
+# ECO one: the frozen base with 16-byte range checks at the extent ends
+include = ["signoff/vlsu_eco1.limits.toml", "signoff/vlsu_power.toml"]
+design = "build/eco1/design.json"
+
+[files]
+synth = "build/eco1/synth/vlsu.v"
+def = "build/eco1/pnr/final.def"
+gds = "build/eco1/pnr/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/vlsu_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vlsu_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by placement after the first global placement, and the ECO's flops are stitched into the nearest chain"
+
+# The scalar check compares 16-byte chunks, and a scalar access of at most 8 aligned bytes
+# never crosses one, so its offset within the chunk and its size are not read. The mirror
+# keeps a store's word and byte enables, which make the low three bits of its address redundant.
+[[allow]]
+what = "unread_input"
+names = ["sc_chk_addr[0]", "sc_chk_addr[1]", "sc_chk_addr[2]", "sc_chk_addr[3]",
+         "sc_chk_size", "sc_sb_alloc_addr[0]", "sc_sb_alloc_addr[1]", "sc_sb_alloc_addr[2]"]
+reason = "chunk-granular ordering checks; the byte enables carry a store's position in its word"
+
+# The ECO starts from the base's routed database. Outline, pins, macros, power grid and
+# clock tree stay as they are; placement may change only for the cells listed.
+[frozen]
+start = "build/pnr/12_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+reason = "a functional ECO on the routed database of the level below"
