@@ -43,6 +43,17 @@ block does not check them.
   unit, which drop whatever they had outstanding with the block. The L2 does
   not take this reset.
 
+Configuration bit 8
+-------------------
+
+Bit 8 of the configuration payload (``store_waits_for_loads``) makes every
+scalar store wait for all older vector loads in flight. Only the ECO revision
+has it, and the base ignores it. It is pending the customer's safety-case
+approval. The bit resets to 0 and is set only by a configuration packet, and
+while it is 0 the ECO revision behaves exactly as the base with ECO one. Every
+packet writes the whole payload, so a packet that sets bit 8 must carry the
+wanted L2 request limit in bits 6:0 as well.
+
 Pins
 ----
 

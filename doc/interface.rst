@@ -11,6 +11,17 @@ document, "cycle n" is the clock period that ends with edge n, and an input
 Physical addresses are 40 bits. A line is 64 aligned bytes, so a line address
 is the upper 34 bits of a byte address. Sequence numbers are 7 bits and wrap.
 
+Revisions
+---------
+
+The block has three revisions with the same ports and the same latencies.
+``vlsu`` is the base and ships in the first stepping. ``vlsu_eco1`` adds ECO
+one, which judges overlap at the two ends of a vector op's extent on 16-byte
+chunks instead of whole lines. ``vlsu_eco2`` is the ECO revision and ships in
+the second stepping. It holds ECO one and ECO two, which adds configuration
+bit 8 to make scalar stores wait for older vector loads. ``vlsu_eco1`` does
+not ship. A rule in this document that names no revision holds in all three.
+
 Ports
 -----
 
@@ -257,7 +268,7 @@ Configuration packets
 
 A packet (``vi_cmd_kind`` 2) carries a 32-bit payload in ``vi_cmd_base[31:0]``
 and its own sequence number. It touches no memory and completes with
-``vi_done``.
+``vi_done``. Every packet writes every field.
 
 .. list-table::
    :header-rows: 1
@@ -270,7 +281,16 @@ and its own sequence number. It touches no memory and completes with
      - L2 request limit
      - 0
      - Most line requests outstanding on the L2 link at once; 0 means 128
-   * - 31:7
+   * - 7
+     - reserved
+     - 0
+     - Ignored
+   * - 8
+     - ``store_waits_for_loads``
+     - 0
+     - In ``vlsu_eco2``, 1 makes a scalar store wait for every older vector
+       load in flight. Ignored in ``vlsu`` and ``vlsu_eco1``
+   * - 31:9
      - reserved
      - 0
      - Ignored
@@ -278,6 +298,14 @@ and its own sequence number. It touches no memory and completes with
 The limit changes once every line request of every older op has been
 accepted by the L2. Line requests of younger ops obey the new limit. A packet
 never throttles an older op.
+
+Bit 8 follows program order alone. The value in force for a scalar access is
+bit 8 of the youngest packet older than the access, or 0 if no packet has
+been taken since reset. It does not depend on when the packet is taken or
+how far it has got through the block. A packet therefore never changes the verdict of an older
+access, and of two packets back to back each governs exactly the accesses
+between it and the next. The rule and its cases are given under Scalar
+ordering port.
 
 Command port
 ------------
@@ -373,18 +401,35 @@ The verdict is a stall if, at the compare in cycle n + 2, any of these holds:
   expects),
 * an older vector store that overlaps the access is in flight,
 * the access is a store, and an older vector load that overlaps it is in
-  flight.
+  flight,
+* in ``vlsu_eco2`` only, the access is a store, bit 8 is in force for it,
+  and any older vector load is in flight, whether or not it overlaps.
 
 An op is older than the access when its sequence number comes before
 ``sc_chk_vseq``. The scalar pipe presents a check only while at most 63 older
 ops and packets are incomplete, so that ``sc_chk_vseq`` lies at most 63
 ahead of the oldest of them. An access further ahead waits in the scalar
-pipe, because the block would take it for one behind the range table. Overlap is judged on 64-byte lines: the access overlaps an
-op when its line lies between the first and the last line of the op's
-extent. The extent covers every byte from field 0 of element 0 to the last
-field of element ``vl - 1``, masks and ``vstart`` ignored. With a negative
-stride it runs from the last element to element 0, and an extent that leaves
-the 40-bit space covers all of it.
+pipe, because the block would take it for one behind the range table.
+
+The extent of an op runs from its first to its last byte, masks and
+``vstart`` ignored. With ``field_bytes`` equal to ``fields * size``:
+
+* a unit-stride op, or a strided op with a stride of 0 or more, has its first
+  byte at ``base`` and its last at
+  ``base + (vl - 1) * stride + field_bytes - 1``, where the stride of a
+  unit-stride op is ``field_bytes``, so that its last byte is
+  ``base + vl * field_bytes - 1``,
+* a strided op with a negative stride has its first byte at
+  ``base + (vl - 1) * stride``, which is field 0 of element ``vl - 1``, and
+  its last at ``base + field_bytes - 1``, the last byte of element 0's last
+  field.
+
+These sums are taken in full, without a modulo. An extent whose first byte
+lies below 0 or whose last byte lies at or above 2^40 wraps, and it covers
+the whole 40-bit space. In ``vlsu`` the access overlaps an op when its line
+lies between the first and the last line of the op's extent. ``vlsu_eco1``
+and ``vlsu_eco2`` judge the two end lines on 16-byte chunks, as given under
+Overlap at 16 bytes below.
 
 A vector op is in flight from the cycle it enters the range table until the
 line generator has walked all of its element fields, its last line request
@@ -395,8 +440,14 @@ the walk ends, so an op whose fields all lie in one line (stride 0, say)
 can stay in flight for about ``(vl - vstart) * fields`` cycles after that
 line's request. A store's walk goes on after its line writes leave, so the
 same holds for stores. The internal latencies are not part
-of this specification. A testbench can rely on these bounds for a check in
-cycle n:
+of this specification.
+
+An older op conflicts with a check when the list above counts it against the
+check. That is an older vector store that overlaps the access, an older
+vector load that overlaps a store, and in ``vlsu_eco2`` any older vector
+load when the access is a store with bit 8 in force. Overlap is that of the
+revision under test. A testbench can rely on these bounds for a check in
+cycle n, in every revision:
 
 * it stalls if an older op that conflicts with it takes its last L2
   response in cycle n + 2 or later,
@@ -418,6 +469,225 @@ Without the second condition, a scalar load that misses its cache could
 return the line written by the younger vector store, because the block keeps
 no record of scalar loads. Younger vector loads and packets may go ahead of a
 scalar load that is still being checked or is still waiting for its data.
+
+Overlap at 16 bytes
+~~~~~~~~~~~~~~~~~~~
+
+``vlsu_eco1`` and ``vlsu_eco2`` cut each line into four 16-byte chunks,
+numbered by bits 5:4 of a byte address. A naturally aligned scalar access
+lies in one chunk. Let the access lie in line L and chunk c, and let the
+extent's first byte lie in line ``first_line`` and chunk ``first_chunk`` and
+its last byte in ``last_line`` and ``last_chunk``. An extent that covers the
+whole space has ``first_chunk`` 0 and ``last_chunk`` 3. This holds when it
+wraps, and also when it reaches from line 0 to line 2^34 - 1 without a wrap.
+The access overlaps the op when all of these hold:
+
+* ``first_line`` <= L <= ``last_line``,
+* L is not ``first_line`` with c below ``first_chunk``,
+* L is not ``last_line`` with c above ``last_chunk``.
+
+Lines strictly between the end lines overlap in every chunk, as in ``vlsu``.
+In an extent of one line the access overlaps when c lies from
+``first_chunk`` to ``last_chunk``. Both overlap rules of the verdict list use
+this overlap. Ages, the flight of an op, the test against the range table's
+next sequence number, the verdict cycle and the mirror are as in ``vlsu``.
+
+In the cases below the op is older than the access and in flight at the
+check, and nothing else stalls the access. A vector load is paired with a
+scalar store and a vector store with a scalar load, and every scalar access
+is 8 bytes. The verdict follows the extent, not the bytes that the op
+touches. The negative-stride load at 0x2008, for example, reads
+only 0x1F88 to 0x1F8F of line 0x7E, yet chunk 3 of that line overlaps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 26 24 10 14
+
+   * - Op
+     - Extent
+     - Scalar access
+     - ``vlsu``
+     - ``vlsu_eco1``, ``vlsu_eco2``
+   * - ``vle32.v``, base 0x1010, ``vl`` 4
+     - 0x1010 to 0x101F, line 0x40, chunks 1 to 1
+     - Store to 0x1000 (chunk 0)
+     - Stall
+     - Free
+   * - Same
+     - Same
+     - Store to 0x1020 (chunk 2)
+     - Stall
+     - Free
+   * - Same
+     - Same
+     - Store to 0x1018 (chunk 1)
+     - Stall
+     - Stall
+   * - ``vse64.v``, base 0x3030, ``vl`` 8
+     - 0x3030 to 0x306F, line 0xC0 chunk 3 to line 0xC1 chunk 2
+     - Load from 0x3020 (line 0xC0, chunk 2)
+     - Stall
+     - Free
+   * - Same
+     - Same
+     - Load from 0x3038 (line 0xC0, chunk 3)
+     - Stall
+     - Stall
+   * - Same
+     - Same
+     - Load from 0x3070 (line 0xC1, chunk 3)
+     - Stall
+     - Free
+   * - ``vlseg3e16.v``, base 0x4006, ``vl`` 10 (``field_bytes`` 6)
+     - 0x4006 to 0x4041, line 0x100 chunk 0 to line 0x101 chunk 0
+     - Store to 0x4048 (line 0x101, chunk 0)
+     - Stall
+     - Stall
+   * - Same
+     - Same
+     - Store to 0x4050 (line 0x101, chunk 1)
+     - Stall
+     - Free
+   * - ``vlsseg4e32.v``, base 0x600C, stride 0x40, ``vl`` 2
+       (``field_bytes`` 16)
+     - 0x600C to 0x605B, line 0x180 chunk 0 to line 0x181 chunk 1
+     - Store to 0x6058 (line 0x181, chunk 1, field 3 of element 1)
+     - Stall
+     - Stall
+   * - Same
+     - Same
+     - Store to 0x6060 (line 0x181, chunk 2)
+     - Stall
+     - Free
+   * - ``vlse64.v``, base 0x2008, stride -64, ``vl`` 3
+     - 0x1F88 to 0x200F, line 0x7E chunk 0 to line 0x80 chunk 0
+     - Store to 0x2010 (line 0x80, chunk 1)
+     - Stall
+     - Free
+   * - Same
+     - Same
+     - Store to 0x1FC0 (line 0x7F, between the ends)
+     - Stall
+     - Stall
+   * - Same
+     - Same
+     - Store to 0x1FB8 (line 0x7E, chunk 3)
+     - Stall
+     - Stall
+   * - ``vlsseg2e64.v``, base 0x7038, stride -0x100, ``vl`` 2
+       (``field_bytes`` 16)
+     - 0x6F38 to 0x7047, line 0x1BC chunk 3 to line 0x1C1 chunk 0
+     - Store to 0x6F20 (line 0x1BC, chunk 2)
+     - Stall
+     - Free
+   * - Same
+     - Same
+     - Store to 0x7040 (line 0x1C1, chunk 0, field 1 of element 0)
+     - Stall
+     - Stall
+   * - Same
+     - Same
+     - Store to 0x7050 (line 0x1C1, chunk 1)
+     - Stall
+     - Free
+   * - ``vlse64.v``, base 0x1010, stride 2^38, ``vl`` 5
+     - Wraps, so the whole space, chunks 0 to 3 at the ends
+     - Store to 0x1000 (line 0x40, chunk 0)
+     - Stall
+     - Stall
+   * - ``vlse64.v``, base 0x20, stride 0x7FFFFFFFE0, ``vl`` 3
+     - 0x20 to 0xFFFFFFFFE7 without a wrap, lines 0 to 2^34 - 1, so chunks
+       0 to 3 at the ends
+     - Store to 0x10 (line 0, chunk 1)
+     - Stall
+     - Stall
+   * - Same
+     - Same
+     - Store to 0xFFFFFFFFF0 (line 2^34 - 1, chunk 3)
+     - Stall
+     - Stall
+
+Stores behind vector loads
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In ``vlsu_eco2`` a scalar store for which bit 8 is in force stalls while any
+older vector load is in flight, whether or not the two overlap. The value in
+force is defined under Configuration packets and depends on program order
+alone. A load counts exactly as for the overlap rules. It must be older than
+the access and in flight at the compare in cycle n + 2, and the bounds above
+hold with such a load as a conflicting op. Scalar loads never stall on
+vector loads. ``vlsu`` and ``vlsu_eco1`` ignore the bit, and with bit 8 at 0
+in every packet ``vlsu_eco2`` gives the verdicts of ``vlsu_eco1``.
+
+A testbench can keep the value in force by sequence number as it sends the
+commands. The cases below use a ``vle64.v`` at 0x8000 with ``vl`` of 8 as the
+load, still in flight at the check. The scalar stores go to 0x9000, which
+never overlaps it, unless a row says otherwise. Packets are written with their sequence number and bit 8, and
+their other fields do not matter here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 34 16 20
+
+   * - Program order
+     - Check
+     - ``vlsu_eco2``
+     - ``vlsu``, ``vlsu_eco1``
+   * - Packet 10 (1), load 11
+     - Store, ``vseq`` 12
+     - Stall
+     - Free
+   * - Packet 10 (0), load 11
+     - Store, ``vseq`` 12
+     - Free
+     - Free
+   * - Packet 10 (0), load 11
+     - Store to 0x8010, ``vseq`` 12, which overlaps the load
+     - Stall
+     - Stall
+   * - Packet 10 (1), load 11
+     - Scalar load from 0x9000, ``vseq`` 12
+     - Free
+     - Free
+   * - Load 20, packet 21 (1)
+     - Store, ``vseq`` 21, presented after packet 21 has completed
+     - Free
+     - Free
+   * - Load 20, packet 21 (1)
+     - Store, ``vseq`` 22, presented after packet 21 has completed
+     - Stall
+     - Free
+   * - Load 29, packet 30 (1), packet 31 (0)
+     - Store, ``vseq`` 31, presented after both packets have completed
+     - Stall
+     - Free
+   * - Load 29, packet 30 (1), packet 31 (0)
+     - Store, ``vseq`` 30, presented again after both packets have
+       completed
+     - Free
+     - Free
+   * - Load 29, packet 30 (1), packet 31 (0)
+     - Store, ``vseq`` 32
+     - Free
+     - Free
+   * - Packet 40 (1), then a reset, then load 0
+     - Store, ``vseq`` 1
+     - Free
+     - Free
+   * - Load 50, packet 51 (1), taken on the command port in any cycle
+       before, during or after the check
+     - Store, ``vseq`` 51
+     - Free
+     - Free
+   * - Load 50, packet 51 (1), not yet taken on the command port
+     - Store, ``vseq`` 52
+     - Stall
+     - Stall
+
+In the last case the store stalls in every revision because an older packet
+has not reached the range table. Presented again after packet 51 has
+completed, it stalls only in ``vlsu_eco2``, and only while load 50 is in
+flight.
 
 Store buffer mirror
 -------------------

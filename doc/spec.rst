@@ -267,8 +267,12 @@ compare of ECO one.
 
 An entry counts against the access if it is valid, in flight and older than
 the access, and if it overlaps it with a kind that the rules above stall on.
-The access overlaps an entry when the access's line lies between the entry's
-first and last line.
+In the base revision the access overlaps an entry when the access's line lies
+between the entry's first and last line, and C0 registers only bits 39:6 of
+``sc_chk_addr``. ECO one also carries the access's 16-byte chunk
+(``sc_chk_addr[5:4]``) from C0 through the C1 copies to the C2 compare, which
+then leaves out the chunks of the two end lines that lie outside the extent
+(see ECO one under Revisions).
 
 Ages are compared as distances behind the next-extent pointer P, which is the
 sequence number that the next op or packet through the extent stage will
@@ -318,8 +322,9 @@ after the scalar store's.
 Configuration register
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Configuration packets carry a 32-bit payload in band on the command port. The
-base revision has one field.
+Configuration packets carry a 32-bit payload in band on the command port, and
+every packet writes every field. The base revision has one field, and the ECO
+revision adds bit 8.
 
 .. list-table::
    :header-rows: 1
@@ -332,16 +337,25 @@ base revision has one field.
      - L2 request limit
      - Most line requests outstanding on the L2 link at once, with 0 meaning
        128
-   * - 31:7
+   * - 7
      - Reserved
-     - No function in the base revision
+     - No function
+   * - 8
+     - ``store_waits_for_loads``
+     - In ``vlsu_eco2``, a scalar store for which the bit is 1 stalls while
+       any older vector load is in flight. Reserved in ``vlsu`` and
+       ``vlsu_eco1``
+   * - 31:9
+     - Reserved
+     - No function
 
 A packet changes the limit when it reaches the line generator, after every
-older line request has left, and it never throttles an older op. Bits that
-change ordering take effect at the extent stage, where the packet's sequence
-number advances the pointer, and the previous value is kept for accesses older
-than the packet. The base revision has no such bit. The reset value and the
-packet's port-level behaviour are given in the interface specification.
+older line request has left, and it never throttles an older op. Bit 8
+changes ordering and takes effect earlier, at the extent stage, where the
+packet's sequence number advances the pointer. Accesses older than the packet
+keep the previous value, which the block holds in a short history (see ECO two
+under Revisions). The reset values and the packet's port-level behaviour are
+given in the interface specification.
 
 Memories
 --------
@@ -707,18 +721,141 @@ report, a review or a failing test.
 Revisions
 ---------
 
-The frozen base revision ships in the first stepping, and the ECO revision,
-which is the base with both ECOs, ships in the second. ECO one moves the
-extent compare to 16-byte granularity. It adds the two low bits of each end
-of the extent to every table entry as new flops and widens the compare in C2.
-ECO two adds configuration bit 8, which makes every scalar store younger than
-the packet stall on any older vector load in flight. It is an ordering bit and
-takes effect at the extent stage as described above.
+The block has three revisions. They have the same ports and the same
+latencies, and they differ only in the verdicts of the scalar check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 56 26
+
+   * - Revision
+     - Contents
+     - Stepping
+   * - ``vlsu``
+     - The frozen base
+     - First
+   * - ``vlsu_eco1``
+     - The base with ECO one
+     - Not shipped
+   * - ``vlsu_eco2``
+     - The ECO revision, which is the base with ECO one and ECO two
+     - Second
+
+The RTL of each ECO is kept as a patch on the frozen RTL and applied to a copy
+of it for the build. ``vlsu_eco1`` is the frozen RTL with the first patch, and
+``vlsu_eco2`` adds the second on top of it.
 
 Each ECO keeps the outline, pins, macros, power grid and clock tree as they
-are and moves at most 2% of the instances. Its new flops join existing clock
-leaves and the scan chain nearest them. Each is proved equivalent to its
-changed RTL and signed off again at the same targets.
+are. It may add cells and moves at most 2% of the existing instances, and its
+new flops join existing clock leaves and the scan chain nearest them. Each is
+proved equivalent to its changed RTL and signed off again at the same targets.
+
+ECO one
+~~~~~~~
+
+In the base an access stalls on an entry anywhere in the two end lines of the
+extent, although the op may touch only a few bytes of them. Scalar data that
+shares a line with the end of a vector op then takes a false stall. ECO one
+judges the two end lines on 16-byte chunks, which are bits 5:4 of a byte
+address, four to a line. The change lands in the compare stage.
+
+Each entry gains two fields, written at the extent write together with the
+lines.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 72
+
+   * - Field
+     - Bits
+     - Contents
+   * - ``first_chunk``
+     - 2
+     - Bits 5:4 of the extent's first byte, or 0 when the extent covers every
+       line
+   * - ``last_chunk``
+     - 2
+     - Bits 5:4 of the extent's last byte, or 3 when the extent covers every
+       line
+
+The first and last byte are the ends of the extent that the base already
+computes. For a unit-stride op or a non-negative stride, the first byte is the
+base and the last byte is the last byte of element ``vl - 1``'s last field.
+With a negative stride the first byte is field 0 of element ``vl - 1`` and the
+last byte is the last byte of element 0's last field, which can lie in the
+line after the base. An extent covers every line when it wraps past the 40-bit
+space, and also when it reaches from line 0 to line 2^34 - 1 without a wrap.
+The interface specification gives the formulas, including segment ops, in its
+section Scalar ordering port.
+
+The fields add 4 flops an entry, 64 at the 16 entries of the frozen RTL. The
+check registers ``sc_chk_addr[5:4]`` at C0 beside the line, and copies it with
+the line beside each group of four entries at C1. That is 2 flops at C0 and 8
+at C1.
+
+C2 compares the access, in line L and chunk c, with every entry. They overlap
+when all of these hold:
+
+* first_line <= L <= last_line, as in the base,
+* L is not the first line with c below ``first_chunk``,
+* L is not the last line with c above ``last_chunk``.
+
+Lines strictly between the end lines still overlap in every chunk. In an
+extent of one line both exclusions apply, and the access overlaps when c lies
+from ``first_chunk`` to ``last_chunk``. For example, a ``vle32.v`` at 0x1010
+with ``vl`` of 4 covers bytes 0x1010 to 0x101F, all in chunk 1 of line 0x40. A
+scalar store to 0x1000 (chunk 0) or 0x1020 (chunk 2) stalls on it in the base
+and not with ECO one, and a store to 0x1018 (chunk 1) stalls in both. The
+interface specification lists more cases.
+
+Both rules that use overlap take this one, the scalar access behind an older
+vector store and the scalar store behind an older vector load. Ages, the
+in-flight flag, the pointer test, the verdict in cycle n + 3 and the mirror,
+which works on 64-bit words, are unchanged. The wider compare uses the slack
+of at least 100 ps that C2 keeps in the base.
+
+ECO two
+~~~~~~~
+
+ECO two adds configuration bit 8 (``store_waits_for_loads``). While the bit is
+in force for a scalar store, the store stalls if any vector load older than it
+is in flight, whether or not the two overlap. Scalar loads are never affected.
+With the bit at 0 everywhere, ``vlsu_eco2`` behaves exactly as ``vlsu_eco1``.
+The bit is pending the customer's safety-case approval, and it resets to 0.
+
+A load counts for bit 8 exactly as an entry counts in the base. It must be
+valid, in flight and older than the access when the age mask is formed for
+C1, and still in flight at the C2 compare. The verdict stays in cycle n + 3.
+
+The value in force for an access with ``vseq`` v is the value after every op
+and packet before v in program order. That is bit 8 of the youngest packet
+older than the access, or 0 if there has been none since reset. It can't be
+taken from a single register, because an access can be checked after younger
+packets have passed the extent stage. Say packet P1 sets the bit and packet P2
+right behind it clears it. A scalar store between them in program order must
+stall on older loads even when it is checked after P2 has passed. A store
+older than both must not, even when it is presented again after both have
+passed.
+
+The block therefore keeps the value by sequence number. It has a current
+value and 64 one-bit history registers, indexed by the low six bits of a
+sequence number, and all 65 reset to 0. When an op or packet with sequence
+number n leaves the extent stage, which moves P from n to n + 1, the current
+value is updated and written into history entry (n + 1) mod 64. A packet
+loads its bit 8 and an op keeps the value. The check reads entry v mod 64 with
+the C0 copy of ``vseq`` in the same cycle as the age mask, and registers it
+with the mask into C1. Nothing holds a packet back, and packets can pass the
+extent stage back to back.
+
+The read is exact for every check with ``vseq`` from P - 63 to P. Entry v mod
+64 is written when op or packet v - 1 leaves the extent stage, or holds its
+reset value if v - 1 has not been sent since reset, and it is next overwritten
+when v + 63 leaves, which moves P to v + 64. A check ahead of P stalls on the
+pointer test whatever it reads. At P - 64 the entry already holds a younger
+value, but vector issue sent v + 63 only once every op and packet older than v
+had completed, so no older load is in flight and the bit can't change the
+verdict. A check further behind is taken by the pointer test for one ahead of
+P and stalls in every revision.
 
 Related documents
 -----------------
