@@ -21,7 +21,7 @@ PLACED_NETLIST := $(PNR_DIR)/6_detail_place.v
 FINAL_DEF := $(PNR_DIR)/12_final.def
 FINAL_GDS := $(PNR_DIR)/12_final.gds
 
-.PHONY: synth floorplan place image cts route final gds image-routed clock-report power-sources views signoff model check-floorplan eqcheck early ir-placed ci clean FORCE
+.PHONY: synth floorplan place image cts route final gds image-routed image-units clock-report power-sources views signoff model check-floorplan eqcheck early ir-placed ci clean FORCE
 
 synth: $(NETLIST)
 floorplan: $(PNR_DIR)/2_pdn.odb
@@ -32,6 +32,7 @@ route: $(PNR_DIR)/10_detail_route.odb
 final: $(FINAL_DEF)
 gds: $(FINAL_GDS)
 image-routed: doc/images/routed.png
+image-units: doc/images/units.png
 
 # $(call stamp,NAME,FILES,COMMAND): hash the files and the command line into the stamp
 define stamp
@@ -110,6 +111,13 @@ $(STAMPS)/image_routed.hash: $(FINAL_DEF) FORCE
 	$(call stamp,image_routed,flow/image_routed.tcl $<,$(IMAGE_RUN))
 doc/images/routed.png: $(STAMPS)/image_routed.hash
 	$(IMAGE_RUN) flow/image_routed.tcl > $(PNR_DIR)/image_routed.log 2>&1 || { tail -20 $(PNR_DIR)/image_routed.log; exit 1; }
+
+# picture of the final layout's cells by unit
+UNITS_RUN = $(PIN) $(PYTHON_EXE)
+$(STAMPS)/image_units.hash: $(FINAL_DEF) FORCE
+	$(call stamp,image_units,flow/image_units.py $<,$(UNITS_RUN))
+doc/images/units.png: $(STAMPS)/image_units.hash
+	$(UNITS_RUN) flow/image_units.py $(FINAL_DEF) $@ > $(PNR_DIR)/image_units.log 2>&1 || { tail -20 $(PNR_DIR)/image_units.log; exit 1; }
 
 # skew, insertion and bank leaves at each corner, clock pin slew at TT
 CLOCK_DB ?= $(PNR_DIR)/12_final.odb

@@ -12,3 +12,15 @@ fill, with the macros, the pins and the wires on M5 to M7 only: the power grid, 
 and the short wires below M5 are hidden. The horizontal wires that cross the bank columns
 are on M6 and carry the store data east to the L2 registers and the fills west into the load
 channel. The vertical ones are on M5 and M7.
+
+``units.png`` is drawn by ``make image-units`` (``flow/image_units.py``) from the final
+layout. The committed picture comes from the final layout of the frozen RTL's whole sign-off
+(commit ``60c931f``, run record 012). Every placed cell is filled in the colour of its unit,
+the hold, port, repair and clock buffers are grey, the banks are outlined, and fillers, taps
+and wires are left out. The legend lists each unit under the floorplan region planned for it.
+Synthesis keeps the unit prefix on flops and clock gates only, so each combinational cell
+takes the unit of most of its neighbours in the netlist, found outwards from those named cells
+without the clock, scan and high-fanout nets. The picture shows where placement put the units
+against that plan. The store mask pool fills the buffer control strip and the load channel
+from about y 40 to 110 um, the store buffer's line registers sit in the L2 region, and the
+mirror lies in the north-east between control and L2.

@@ -10,12 +10,12 @@ order where they overlap, with a range table of the vector ops in flight and
 a mirror of the scalar store buffer. The block is built in ASAP7 for 800 MHz
 at the slow corner, with 16 `fakeregfile_128x64` macros.
 
-![Routed layout](doc/images/routed.png)
+![Placed cells by unit](doc/images/units.png)
 
-The picture shows the routed block with its wires on M5 to M7: the four bank
-columns on the south edge, the crossbar channels between them, and the
-ordering and control logic above. The M6 wires that cross the columns carry
-store data east to the L2 registers and fills west into the load channel.
+The final layout of commit `60c931f`, drawn by `make image-units` with the
+cells coloured by unit: 16 banks in four columns on the south edge, the store
+channel, buffer control and load channel between them, L2 on the east, and
+ordering and control on the north.
 
 The design is **not signed off**. The RTL is frozen at commit `f0c170e` and
 the outline at 158.652 by 189.540 um (30,070.9 um2). The whole sign-off of
@@ -71,8 +71,8 @@ the four-state reset check), and then the whole sign-off, whose verdict is
 the last line. `make signoff SIGNOFF_FLAGS=--record` also renews
 `runs/signoff.csv`. Other targets: `make synth`, `make place`, `make model`
 (the protocol models, outside CI), `make ir-placed`, `make image`,
-`make image-routed`, and the layout stages (`make cts`, `make route`,
-`make final`, `make gds`).
+`make image-routed`, `make image-units`, and the layout stages (`make cts`,
+`make route`, `make final`, `make gds`).
 
 ## What it needs
 
