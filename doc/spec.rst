@@ -371,8 +371,9 @@ has a single address and no write mask, unlike its layout and timing views,
 so the project writes its own model with the pins of those views. The kit's
 timing view is characterized at the typical corner only. Sign-off therefore
 derates the macro paths by 10%, and every figure that rests on a macro path is
-an estimate, not a slow-corner measurement. For power and IR drop each macro
-is taken as 1.5 mW.
+an estimate, not a slow-corner measurement. For power and IR drop, sign-off
+adds 1.5 mW to the power that the macro's Liberty view gives, as described
+under Power grid.
 
 The read path from a macro into the register in its channel is 218 ps at
 typical and 240 ps derated. Against the 1.25 ns period less 35 ps of setup
@@ -440,9 +441,9 @@ whole IR drop limit belongs to this level.
 Floorplan
 ---------
 
-No figure in this section has been measured. Every size, budget and margin
-below is planned, derived from the estimates given here, and the first
-synthesis and the first placement will replace them.
+Every size, budget and margin below is planned and derived from the
+estimates given here, unless it names the run that measured it. The first
+synthesis and the first placement replace them.
 
 Sizes
 ~~~~~
@@ -599,6 +600,66 @@ them (34.8 um wide) the macros alone give 2.6 W/mm2, and we plan with about
 0.83 W/mm2 over the whole die. Because the columns are this far above the
 average, the first grid is judged for IR drop at the first placement, before
 the grid is frozen.
+
+Sign-off loads each bank with more than the 1.5 mW planned above. The power
+check takes the bank's power from the kit's Liberty view of the macro at the
+workload's activity, and then adds the specification's 1.5 mW per macro
+(``macro_mw`` in the sign-off limits). The drop check loads each bank with the
+same sum. Most of the view's power is on its two clock pins, which take
+1.345 pJ on every rising and every falling edge. The wrapper never gates those
+clocks, so they draw 4 x 1.345 pJ x 800 MHz = 4.30 mW per bank, whether the
+bank is read, written or idle. The table gives one bank as the whole sign-off of the frozen RTL
+counted it (run record 012, typical corner at 0.7 V, 6,469 cycles of the
+workload). The ranges cover the 16 banks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 44 28
+
+   * - Part
+     - Source
+     - Per bank (mW)
+   * - Clock pins ``rclk``, ``wclk``
+     - 1.345 pJ per edge, both edges of every cycle
+     - 4.304
+   * - Enable pins ``ren_in``, ``wen_in``
+     - 0.013 pJ per transition
+     - 0.001 to 0.002
+   * - Read data nets
+     - Switching of the ``rdata_out`` loads
+     - 0.001 to 0.006
+   * - Leakage
+     - 128.9 uW in the view
+     - 0.129
+   * - Liberty view in all
+     -
+     - 4.436 to 4.441
+   * - Specification
+     - ``macro_mw``, added to the view's power
+     - 1.500
+   * - Counted by power and drop
+     -
+     - 5.936 to 5.941
+
+The 16 banks thus give 71.0 mW from the view and 24.0 mW added to it, which
+are the 95.0 mW of the block's 103.8 mW. The view also gives 0.013 pJ
+per transition on every bit of the address, write data and mask buses, but
+the power check counts none of it. Each bank's internal power equals that of
+its clock and enable pins to within 1 nW. At the workload's activity those
+buses would add 0.06 to 0.08 mW per bank, about 1% of its power.
+
+At 5.94 mW per bank a column carries 23.8 mW, four times the plan above, or
+21 W/mm2 over the column. Sign-off solves the drop at the typical corner's
+0.7 V, where the 3% limit is 21 mV. The worst drop was 12.2 mV (1.75%) on
+VDD at store bank 6 and 15.2 mV (2.18%) on VSS at store bank 0.
+
+The view is characterized at the typical corner only, and the kit ships no
+layout or transistor view of the macro. Whether its clock pin energy and
+leakage fit a real 128 by 64 register file cannot be found out from what the
+project has, and neither can whether the planned 1.5 mW was meant to cover
+the clock pins. The power, the drop and every timing figure on a bank path
+(the 218 ps read and the 50 ps of input hold) are therefore estimates on the
+typical-only bank view.
 
 Budgets
 -------
