@@ -31,3 +31,9 @@ RESET_X_RUN = $(PIN) sh tools/reset_x.sh
 # sign-off: checks chosen by the Makefile, and the early checks on the placed DEF
 SIGNOFF_RUN = $(PIN) signoff run signoff/vlsu.toml -j $(THREADS)
 EARLY_RUN = $(SIGNOFF_RUN) --out build/signoff/vlsu.early --early
+
+# hand-off views: one laypnr session for each corner with flow/views.tcl. laypnr's
+# write_timing_model is known to count the driving cell of the clock port into every arc. With
+# 0.25.0 the typical model of this block came out the same with and without the drivers, and
+# the Makefile leaves them out all the same, so that no other version can add them.
+VIEWS_RUN = THREADS=$(THREADS) $(PIN) laypnr -exit
