@@ -145,26 +145,99 @@ block's own, and the chip's budget must allow for it. Each macro is taken as
 Hand-off views
 --------------
 
-The Makefile will build these views for each revision from a clean checkout.
-Figures in the views that rest on the macros' paths are estimates, because
-the kit characterizes the macro at the typical corner only.
+Each revision is handed over as one folder of views, built from its final
+database by ``make views VIEW_LEVEL=vlsu`` for the base and ``make views
+VIEW_LEVEL=vlsu_eco2`` for the ECO revision, into ``build/views/`` under the
+revision's name. Both revisions have the cell name ``vlsu``, the same file
+names, pins and outline, so the top takes the second stepping's block by
+pointing at the other folder. The views of the base have been built and read
+back (run record 013). The ECO revision's final database does not exist yet,
+so its views have not been built.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 84
+   :widths: 12 20 14 30 24
 
    * - View
-     - Contents
+     - File
+     - Revision
+     - Use at the top
+     - Resting on the typical bank view
    * - GDS
-     - The routed block merged with the standard cells and the macros
-   * - LEF
-     - Outline, pins with their layers, routing obstructions on M1 to M7 and
-       the supply pins on M8 and M9
-   * - Liberty
-     - Timing of every port in function mode at the SS and FF corners
+     - ``vlsu.gds``
+     - Each, a copy of its final GDS
+     - Merged into the chip's layout. The top cell is ``vlsu``
+     - The 16 banks are empty cells named ``fakeregfile_128x64``, because
+       the kit ships no layout for the macro
    * - Netlist
-     - The routed gate-level Verilog, with scan chains and clock tree
+     - ``vlsu.v``
+     - Each, its final netlist
+     - Flat timing and gate-level simulation, with scan chains and clock
+       tree, and without taps and fillers
+     - The banks are instances of the macro, timed by its typical view
+   * - LEF
+     - ``vlsu.lef``
+     - Each
+     - Placement and routing. Outline of 158.652 by 189.54 um, the 2,083
+       signal pins on M4 to M7, ``VDD`` and ``VSS`` as the M9 straps, and
+       every layer that the block uses obstructed over the whole outline
+     - Nothing
+   * - Liberty
+     - ``vlsu_SS.lib``, ``vlsu_TT.lib``, ``vlsu_FF.lib``
+     - Each
+     - Timing of the top with the block as one cell, in function mode
+     - No port arc. The minimum period of ``clk`` would, if a bank path
+       set it
    * - SPEF
-     - Parasitics extracted from the routed block
+     - ``vlsu_SS.spef``, ``vlsu_TT.spef``, ``vlsu_FF.spef``
+     - Each
+     - Flat timing, read with ``-path`` for the block's instance
+     - Nothing, but flat timing reads the banks' pin loads from their
+       typical view
    * - SDC
-     - The block's constraints, one set for function and one for scan shift
+     - ``sdc/vlsu_func.sdc``, ``sdc/vlsu_shift.sdc`` and the
+       ``sdc/vlsu_common.sdc`` that both read
+     - The same for both
+     - The block's own timing in each mode, with its netlist and SPEF, and
+       the budgets that the top meets at the block's pins
+     - The 10% derate on the banks is set here
+
+The three timing models are written in a session each, with one corner loaded,
+from the function constraints without the ``BUFx4_ASAP7_75t_R`` drivers at the
+pins, so that every arc starts at the block's own pin and the top's own driver
+adds to it once. An output arc counts from the ``clk`` pin and so includes the
+block's clock insertion, which the ``clk`` pin also gives as its own clock
+tree arcs (257 to 292 ps for a rising edge at SS with a sharp input slew). The
+arcs carry none of the block's derates. The late clock-to-output of
+``l2_req_valid`` at SS is 592.6 ps in the model against 622.1 ps in the
+block's own timing, which is the same path at 1.05 times. The top therefore
+derates the block like any cell, by 5% early and late. The minimum period of
+``clk`` is taken from the block's own worst slack and so does include its
+derates and uncertainty (1,142 ps at SS, from 107.9 ps of slack at 1.25 ns).
+Every output has a clock-to-output arc, and every input a setup and a hold arc
+except ``clk``, ``scan_en``, which function mode holds at 0, and the 11 input
+bits that the block does not read (``sc_chk_addr[5:0]``, ``sc_chk_size`` and
+``sc_sb_alloc_addr[2:0]``). No model is written for scan shift. Shift is timed
+flat, with the netlist, the SPEF and the shift constraints.
+
+The kit has one set of extraction rules, which the flow and sign-off use at
+every corner, so the three SPEF files hold the same extraction (65,978 nets,
+100.04 pF in all). The corners differ only in the cell libraries that the top
+reads beside them. The 51 nets that have a driver and no load, spare carry
+outputs of full adders, have no entry.
+
+The function and shift constraints source the common file from their own
+folder, and sign-off's SDC helper by its installed path. The helper counts
+each port budget from the block's mean clock arrival, so a session that times
+the routed block sets the Tcl variable ``clock_tree_built`` to 1 before it
+reads them, as the flow does. Otherwise the budgets count from an ideal clock
+edge.
+
+The bank macros are characterized at the typical corner only, and sign-off
+derates their arcs by 10%, so every figure of a path that starts or ends at a
+bank is an estimate. Every bank pin is registered inside the block. No input
+port reaches a bank and no bank reaches an output port through logic, so the
+port arcs of the models are true slow, typical and fast figures, and the
+bank paths stay inside the block, where its own sign-off judges them. At SS
+the block's worst internal path, which sets the minimum period, runs between
+two registers of the line generator and through no bank.

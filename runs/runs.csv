@@ -11,3 +11,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 010,2026-12-20,7dc6471,sign-off,0.0,0.0,8.2,0,0,10013.0,"SIGNOFF FAIL only on the record of figures: 27 checks pass; ir 1.75% VDD 2.18% VSS; setup +110.4 ps; 63050 cells, 51.3% utilization"
 011,2026-12-20,4230bda,detailed route,0.0,0.0,7.6,0,0,9837.9,"netlist with vi_cmd_emul: 2 tracks of overflow in the margin under the east load column, 0 with the south end of the load channel free of the density limit; setup +106.3 ps after repair"
 012,2026-12-20,60c931f,sign-off,0.0,0.0,6.2,0,0,9837.9,"frozen RTL from a clean checkout: SIGNOFF PASS, 28 checks; ir 1.75% VDD 2.18% VSS; setup +113.1 ps; project checks pass but utilization 50.7% at the final database"
+013,2026-12-20,96528fd,hand-off views,,,,,,,"base revision by make views: LEF of 2085 pins; Liberty at SS, TT and FF with clk to l2_req_valid 592.6, 435.1 and 342.8 ps late, without derates; three SPEF of 65978 nets and 100.04 pF each"
