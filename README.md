@@ -72,7 +72,9 @@ the last line. `make signoff SIGNOFF_FLAGS=--record` also renews
 `runs/signoff.csv`. Other targets: `make synth`, `make place`, `make model`
 (the protocol models, outside CI), `make ir-placed`, `make image`,
 `make image-routed`, `make image-units`, and the layout stages (`make cts`,
-`make route`, `make final`, `make gds`).
+`make route`, `make final`, `make gds`). `make views VIEW_LEVEL=vlsu` (or
+`vlsu_eco2`) writes a revision's hand-off views from its final database into
+`build/views/`, as the integration notes describe.
 
 ## What it needs
 
