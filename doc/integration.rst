@@ -6,9 +6,10 @@ to the core's vector issue on its north edge, the vector register file on its
 south edge, the L2 on its east edge and the scalar pipe on its west edge. It
 is delivered in two revisions, the frozen base for the first stepping and the
 ECO revision for the second, each with the views listed at the end. The ECO
-revision keeps the pins and outline of the base. It checks overlap at 16-byte
-granularity and adds configuration bit 8, which makes scalar stores wait for
-older vector loads in flight. The behaviour at the ports is specified in
+revision keeps the pins and outline of the base. It checks overlap at the
+two end lines of a vector op's extent at 16-byte granularity, and it adds
+configuration bit 8, which makes scalar stores wait for older vector loads in
+flight. The behaviour at the ports is specified in
 *Vector load-store unit: interface specification*, and the floorplan and
 clocking in *Vector load-store unit: specification*.
 
@@ -24,6 +25,15 @@ block does not check them.
   op or packet not yet completed, so at most 63 are outstanding.
 * Every scalar access carries ``vseq``, the sequence number that the next
   vector op or packet after it in program order will take.
+* The scalar pipe presents a check only while at most 63 ops and packets
+  older than the access are incomplete.
+* The core never dispatches an op or packet whose sequence number is 64 or
+  more ahead of the ``vseq`` of a scalar access that has not yet had a
+  verdict that is not a stall, and presents an access again after it has
+  passed only within the same bound. Otherwise the check can be taken for
+  one ahead of the block's range table and stall on every try, and the core
+  deadlocks once a vector store waits for its verdict. The base needs this
+  rule as much as the ECO revision.
 * The core sends every older scalar store to the mirror before it dispatches
   a younger vector op or packet, and dispatches a vector store only after
   every older scalar access has had a verdict that is not a stall.
@@ -129,9 +139,13 @@ Every flop is a scan flop on one of 16 chains, from ``scan_in[i]`` to
 ``scan_out[i]``, with ``scan_en`` high during shift. Shift runs at 100 MHz,
 with half the period allowed outside the block on every pin. The scan flops
 have inverted outputs, so a chain inverts its data once per flop, and the
-pattern generator must follow each chain's length. The chain lengths are
-planned at about 625 flops and are measured after stitching. ``scan_en`` must
-be 0 in function.
+pattern generator must follow each chain's length. In the base the chains
+hold about 926 flops each and at most 927 (run record 012). Each ECO adds its
+new flops to the chains nearest them, so the chain lengths of the ECO
+revision will be those of its own run record. A chain that gains an odd
+number of flops also flips its ``scan_out`` inversion relative to the base,
+and the patterns of the base can't be reused for it unchanged. ``scan_en``
+must be 0 in function.
 
 Power
 -----

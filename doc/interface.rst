@@ -302,10 +302,11 @@ never throttles an older op.
 Bit 8 follows program order alone. The value in force for a scalar access is
 bit 8 of the youngest packet older than the access, or 0 if no packet has
 been taken since reset. It does not depend on when the packet is taken or
-how far it has got through the block. A packet therefore never changes the verdict of an older
-access, and of two packets back to back each governs exactly the accesses
-between it and the next. The rule and its cases are given under Scalar
-ordering port.
+how far it has got through the block. A packet therefore never changes the
+verdict of an older access. Of two packets with consecutive sequence
+numbers, the first governs only the accesses between them in program order,
+and the second the accesses after it up to the next packet. The rule and its
+cases are given under Scalar ordering port.
 
 Command port
 ------------
@@ -320,6 +321,16 @@ sends a number 64 or more ahead of the oldest op or packet that it has sent
 and not yet seen complete, which keeps every live number within half of the
 7-bit space. A count of at most 63 outstanding is not enough on its own,
 because ops complete out of order.
+
+Vector issue also never sends an op or packet whose sequence number is 64 or
+more ahead of the ``vseq`` of a scalar access that has not yet had a verdict
+that is not a stall. Without this rule, an access that stalls on an older
+vector store can find, once the store is done, that younger loads and
+packets have moved P 65 or more past its ``vseq``. The block then takes it
+for an access ahead of the range table and stalls it on every try. If the
+next op in program order is a vector store, which waits for that verdict,
+nothing moves P again and the core deadlocks. The rule holds for every
+revision, and the base needs it as much as the ECO revision.
 
 Completion
 ----------
@@ -394,22 +405,39 @@ must wait. The scalar pipe presents a stalled access again later, as a new
 check. ``sc_vrd_stall`` is 0 whenever ``sc_vrd_valid`` is 0. One check can be
 taken every cycle.
 
-The verdict is a stall if, at the compare in cycle n + 2, any of these holds:
+The verdict is a stall if any of these holds:
 
-* an op or packet older than the access has not reached the range table
-  (``sc_chk_vseq`` is ahead of the next sequence number that the table
-  expects),
+* an op or packet older than the access had not reached the range table by
+  cycle n + 1 (``sc_chk_vseq`` is ahead of P, the next sequence number that
+  the table expects, as P stands in cycle n + 1),
 * an older vector store that overlaps the access is in flight,
 * the access is a store, and an older vector load that overlaps it is in
   flight,
 * in ``vlsu_eco2`` only, the access is a store, bit 8 is in force for it,
   and any older vector load is in flight, whether or not it overlaps.
 
+The block samples P once for each check, in cycle n + 1. That one value
+serves the first test, decides which ops in the table are older than the
+access, and in ``vlsu_eco2`` selects the value of bit 8 read for the access.
+An op counts for the other three tests only if it is in flight in cycle
+n + 1 and still in flight at the compare in cycle n + 2. So an older op or
+packet that reaches the table in cycle n + 2 stalls the check through the
+first test, although the compare would see it, and an op that leaves flight
+in cycle n + 1 or n + 2 does not count.
+
 An op is older than the access when its sequence number comes before
-``sc_chk_vseq``. The scalar pipe presents a check only while at most 63 older
-ops and packets are incomplete, so that ``sc_chk_vseq`` lies at most 63
-ahead of the oldest of them. An access further ahead waits in the scalar
-pipe, because the block would take it for one behind the range table.
+``sc_chk_vseq``. The block tells an access ahead of P from one behind it
+only while ``sc_chk_vseq`` lies from P - 64 to P + 63, and two rules of the
+core keep it there. The scalar pipe presents a check only while at most 63
+older ops and packets are incomplete, so that ``sc_chk_vseq`` lies at most
+63 ahead of the oldest of them. An access further ahead waits in the scalar
+pipe, because the block would take it for one behind the range table. Vector
+issue never sends an op or packet 64 or more ahead of the ``vseq`` of a
+scalar access that has not yet had a verdict that is not a stall (see
+Command port), so P is at most ``vseq`` + 64 for every check that the scalar
+pipe can still present. A check presented again after its access has passed
+must meet the same bound. A check further behind would be taken for one
+ahead of P and stall on every try.
 
 The extent of an op runs from its first to its last byte, masks and
 ``vstart`` ignored. With ``field_bytes`` equal to ``fields * size``:
@@ -614,16 +642,21 @@ In ``vlsu_eco2`` a scalar store for which bit 8 is in force stalls while any
 older vector load is in flight, whether or not the two overlap. The value in
 force is defined under Configuration packets and depends on program order
 alone. A load counts exactly as for the overlap rules. It must be older than
-the access and in flight at the compare in cycle n + 2, and the bounds above
-hold with such a load as a conflicting op. Scalar loads never stall on
-vector loads. ``vlsu`` and ``vlsu_eco1`` ignore the bit, and with bit 8 at 0
-in every packet ``vlsu_eco2`` gives the verdicts of ``vlsu_eco1``.
+the access, in flight in cycle n + 1 and still in flight at the compare in
+cycle n + 2, and the bounds above hold with such a load as a conflicting op.
+Scalar loads never stall on vector loads. ``vlsu`` and ``vlsu_eco1`` ignore
+the bit, and with bit 8 at 0 in every packet ``vlsu_eco2`` gives the verdicts
+of ``vlsu_eco1``.
 
 A testbench can keep the value in force by sequence number as it sends the
-commands. The cases below use a ``vle64.v`` at 0x8000 with ``vl`` of 8 as the
-load, still in flight at the check. The scalar stores go to 0x9000, which
-never overlaps it, unless a row says otherwise. Packets are written with their sequence number and bit 8, and
-their other fields do not matter here.
+commands. Each row below is a case of its own, and each case starts with
+bit 8 at 0 in force for its first op, after a reset or behind a packet with
+bit 8 at 0. With bit 8 at 1 in force at the start, a store older than every
+packet of its row would stall in ``vlsu_eco2`` as well. The cases use a
+``vle64.v`` at 0x8000 with ``vl`` of 8 as the load, still in flight at the
+check. The scalar stores go to 0x9000, which never overlaps it, unless a row
+says otherwise. Packets are written with their sequence number and bit 8,
+and their other fields do not matter here.
 
 .. list-table::
    :header-rows: 1
@@ -667,7 +700,7 @@ their other fields do not matter here.
      - Free
      - Free
    * - Load 29, packet 30 (1), packet 31 (0)
-     - Store, ``vseq`` 32
+     - Store, ``vseq`` 32, presented after both packets have completed
      - Free
      - Free
    * - Packet 40 (1), then a reset, then load 0
@@ -713,9 +746,10 @@ Reset
 
 ``rst_n`` is registered and passed through a second register inside the
 block, so it acts two edges late. All block state is cleared by the reset,
-and the block comes out of it empty, with the L2 request limit at 128. It
-then expects sequence number 0 next, and vector issue restarts its numbering
-at 0.
+and the block comes out of it empty, with the L2 request limit at 128 and,
+in ``vlsu_eco2``, bit 8 at 0 for every sequence number, so that no packet
+from before the reset is in force after it. It then expects sequence number
+0 next, and vector issue restarts its numbering at 0.
 
 .. list-table::
    :header-rows: 1
@@ -753,6 +787,9 @@ scalar access behind those writes.
 Where requests meet
 -------------------
 
+Overlap in this table is that of the revision, on lines in ``vlsu`` and on
+16-byte chunks at the ends of an extent in ``vlsu_eco1`` and ``vlsu_eco2``.
+
 .. list-table::
    :header-rows: 1
    :widths: 35 65
@@ -763,6 +800,9 @@ Where requests meet
      - The scalar access stalls until the store's last acknowledgement
    * - Vector load, then overlapping scalar store
      - The scalar store stalls until the load's last fill
+   * - Vector load, then scalar store that does not overlap it, with bit 8
+       in force (``vlsu_eco2`` only)
+     - The scalar store stalls until no older vector load is in flight
    * - Vector load, then scalar load; scalar load, then vector load
      - Free
    * - Scalar load, then vector store of its bytes
@@ -786,7 +826,9 @@ Where requests meet
        later ``vseq``
      - The scalar access stalls
    * - Packet between ops
-     - The limit applies to the ops after it, never to the ops before it
+     - The limit applies to the ops after it, never to the ops before it.
+       In ``vlsu_eco2``, bit 8 applies to the scalar accesses after it,
+       never to those before it
    * - Check and allocation of the same store in one cycle
      - Independent; the mirror does not take part in checks
    * - Mirror free and vector load of the same line in one cycle

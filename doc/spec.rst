@@ -171,7 +171,10 @@ Ordering
 --------
 
 The ordering rules between scalar and vector accesses of the hart are these.
-An outcome marked free means that neither access waits for the other.
+An outcome marked free means that neither access waits for the other. A
+scalar access overlaps a vector op when it lies in the op's extent, judged on
+whole lines in ``vlsu`` and on 16-byte chunks at the two end lines in
+``vlsu_eco1`` and ``vlsu_eco2`` (see ECO one under Revisions).
 
 .. list-table::
    :header-rows: 1
@@ -188,6 +191,9 @@ An outcome marked free means that neither access waits for the other.
      - Overlapping scalar store
      - The scalar store stalls until every line of the vector load has been
        filled
+   * - Vector load
+     - Any scalar store while bit 8 is in force (``vlsu_eco2`` only)
+     - The scalar store stalls until no older vector load is in flight
    * - Scalar store still in the mirror
      - Vector load of the same line
      - The load takes the store's bytes through a forwarding record
@@ -213,8 +219,11 @@ Range table
 The range table holds ``RANGE_ENTRIES`` entries (8 to 16 allowed, 12 planned,
 and never below the 11 derived above). An entry holds the op's sequence
 number, its kind, the first and last line of its byte extent and an in-flight
-flag, about 80 flops in all. An op takes its entry at the extent write and
-keeps it until its last fill (load) or last acknowledgement (store).
+flag, about 80 flops in all. In ``vlsu_eco1`` and ``vlsu_eco2`` it also holds
+the 16-byte chunks of the extent's first and last byte (``first_chunk`` and
+``last_chunk``), 4 flops more (see ECO one under Revisions). An op takes its
+entry at the extent write and keeps it until its last fill (load) or last
+acknowledgement (store).
 
 The in-flight flag is set at the extent write. It is cleared only once the
 op's last line request has left and no fill or acknowledgement is outstanding,
@@ -249,7 +258,8 @@ n + 3, as the interface specification states.
      - The access is registered at the pins
    * - C1
      - Beside each entry group of the table
-     - Copies of the address are registered next to the comparators they
+     - The age mask and the pointer test are formed in cycle n + 1 and
+       registered with copies of the address next to the comparators they
        feed
    * - C2
      - Table to west edge
@@ -290,6 +300,32 @@ The access also stalls when ``sc_chk_vseq`` is ahead of P, that is when
 (``sc_chk_vseq`` - P) mod 128 lies between 1 and 63. An older op or packet
 has then not reached the table yet. A stall is only a verdict, and the scalar
 pipe presents the access again.
+
+P is sampled once for each check, in cycle n + 1, as the C1 registers are
+loaded. That one sample serves the pointer test, the age mask and, in
+``vlsu_eco2``, the read of bit 8. The in-flight flags are taken twice, in the
+age mask in cycle n + 1 and again at the compare in cycle n + 2, and an entry
+counts only if it is in flight at both. An older op or packet that passes the
+extent stage in cycle n + 1 or later is still ahead of P in that sample, so
+it stalls the access through the pointer test, although it is in the table by
+the time of the compare.
+
+The pointer test tells an access ahead of P from one behind it only while
+``sc_chk_vseq`` lies from P - 64 to P + 63, and the core keeps every check in
+that window. The scalar pipe presents a check only while at most 63 older ops
+and packets are incomplete, which bounds ``sc_chk_vseq`` from above. Vector
+issue never sends an op or packet 64 or more ahead of the ``vseq`` of a scalar
+access that has not yet had a verdict that is not a stall, so P is at most
+``vseq`` + 64 for every check that the scalar pipe can still present. Without
+this second rule, a check can fall further behind and never pass. Say a scalar
+store with ``vseq`` v stalls on an older vector store, and while it waits,
+younger loads and packets pass the extent stage. Once the vector store is
+done, the bound on the oldest incomplete op no longer holds vector issue
+back, and younger ops that complete quickly can take P to v + 65 or beyond
+before the scalar store is presented again. The store is then taken for one
+ahead of P and stalls on every try, and if the next op in program order is a
+vector store, which waits for that verdict, the core deadlocks. The gap is in
+the base as much as in the ECO revisions, and the rule holds for all three.
 
 Store buffer mirror
 ~~~~~~~~~~~~~~~~~~~
@@ -885,38 +921,48 @@ With the bit at 0 everywhere, ``vlsu_eco2`` behaves exactly as ``vlsu_eco1``.
 The bit is pending the customer's safety-case approval, and it resets to 0.
 
 A load counts for bit 8 exactly as an entry counts in the base. It must be
-valid, in flight and older than the access when the age mask is formed for
-C1, and still in flight at the C2 compare. The verdict stays in cycle n + 3.
+valid, in flight and older than the access when the age mask is formed in
+cycle n + 1, and still in flight at the compare in cycle n + 2. The verdict
+stays in cycle n + 3.
 
 The value in force for an access with ``vseq`` v is the value after every op
 and packet before v in program order. That is bit 8 of the youngest packet
 older than the access, or 0 if there has been none since reset. It can't be
 taken from a single register, because an access can be checked after younger
-packets have passed the extent stage. Say packet P1 sets the bit and packet P2
-right behind it clears it. A scalar store between them in program order must
-stall on older loads even when it is checked after P2 has passed. A store
-older than both must not, even when it is presented again after both have
-passed.
+packets have passed the extent stage. Say vector load 29 is in flight, bit 8
+is 0 before it, packet 30 sets the bit and packet 31 clears it. A scalar store
+between the two packets in program order (``vseq`` 31) must stall on the load
+even when it is checked after packet 31 has passed. A store older than both
+(``vseq`` 30) keeps the 0 in force before them and must not stall on the
+load, even when it is presented again after both have passed. Had an earlier
+packet left the bit at 1, that store would stall as well, so a case of this
+kind must say which value is in force before its first packet.
 
 The block therefore keeps the value by sequence number. It has a current
 value and 64 one-bit history registers, indexed by the low six bits of a
 sequence number, and all 65 reset to 0. When an op or packet with sequence
-number n leaves the extent stage, which moves P from n to n + 1, the current
-value is updated and written into history entry (n + 1) mod 64. A packet
+number s leaves the extent stage, which moves P from s to s + 1, the current
+value is updated and written into history entry (s + 1) mod 64. A packet
 loads its bit 8 and an op keeps the value. The check reads entry v mod 64 with
-the C0 copy of ``vseq`` in the same cycle as the age mask, and registers it
-with the mask into C1. Nothing holds a packet back, and packets can pass the
-extent stage back to back.
+the C0 copy of ``vseq`` in cycle n + 1, against the same sample of P as the
+age mask and the pointer test, and registers it with the mask into C1. That
+is 66 flops in the RTL, 65 for the value and its history and one at C1.
+Nothing holds a packet back, and packets can pass the extent stage back to
+back.
 
-The read is exact for every check with ``vseq`` from P - 63 to P. Entry v mod
-64 is written when op or packet v - 1 leaves the extent stage, or holds its
-reset value if v - 1 has not been sent since reset, and it is next overwritten
-when v + 63 leaves, which moves P to v + 64. A check ahead of P stalls on the
+The read is exact for every check with ``vseq`` from P - 63 to P, with P as
+sampled in cycle n + 1. Entry v mod 64 is written when op or packet v - 1
+leaves the extent stage, or holds its reset value if v - 1 has not been sent
+since reset, and it is next overwritten when v + 63 leaves, which moves P to
+v + 64. A check ahead of P stalls on the
 pointer test whatever it reads. At P - 64 the entry already holds a younger
 value, but vector issue sent v + 63 only once every op and packet older than v
 had completed, so no older load is in flight and the bit can't change the
-verdict. A check further behind is taken by the pointer test for one ahead of
-P and stalls in every revision.
+verdict. No check lies further behind, because vector issue keeps P at most
+``vseq`` + 64 for every access that can still be checked (see Scalar check
+pipeline). Such a check would be taken by the pointer test for one ahead of P
+and stall on every try in every revision, which is the deadlock that the rule
+closes.
 
 Related documents
 -----------------
