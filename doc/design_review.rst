@@ -271,3 +271,93 @@ followed.
        has room, so no response is lost. The case held on the design.
      - ``tb run review`` (those three stores with every other element
        masked off)
+
+Review of the ECO sections
+--------------------------
+
+The sections on ECO one and ECO two in the specification, the interface
+specification and the integration notes got the same review as the plan, by
+a reviewer who had no part in them and had only the requirements and those
+sections. The documents now carry each fix. The testbench has no case for
+either ECO yet, so the last column names the case or check that must be
+added, with the run and revision it belongs to.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 28 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix in the documents
+     - Covered by
+   * - E1
+     - A scalar store with ``vseq`` v stalls on an older vector store. Once
+       that store is done, younger loads and packets take the next-extent
+       pointer to v + 65 or beyond before the check comes back, so it is
+       taken for one ahead of the range table and stalls on every try. A
+       younger vector store waits for its verdict, and the core deadlocks.
+       The base has the same gap.
+     - High
+     - Vector issue never sends an op or packet 64 or more ahead of the
+       ``vseq`` of a scalar access that has not yet had a verdict that is
+       not a stall, so the pointer is at most ``vseq`` + 64 for every check.
+       The rule stands with the core's other obligations in the interface
+       specification (Command port, Scalar ordering port), the integration
+       notes and the specification, for all three revisions. The
+       specification no longer says that a check further behind stalls in
+       every revision.
+     - Bench, every run on every revision: an assertion that the bench's
+       core never sends a sequence number 64 or more ahead of the ``vseq``
+       of a scalar access without a verdict that is not a stall. Bench,
+       ``+test=review`` on every revision: a scalar store stalled on a
+       vector store whose acknowledgement is held, more than 64 younger
+       loads and packets offered behind it, and the store's pass before the
+       op with its ``vseq`` + 64 is taken. Both to be added.
+   * - E2
+     - The interface specification put the pointer test at the compare in
+       cycle n + 2, but the block samples the pointer once, in cycle n + 1.
+       A check whose older packet passes the extent stage in cycle n + 1
+       stalls on the pointer test, where the interface gave a pass in
+       ``vlsu`` and ``vlsu_eco1``.
+     - Medium
+     - The specification (Scalar check pipeline) and the interface
+       specification (the verdict rule) say once that the pointer is
+       sampled in cycle n + 1 for the pointer test, the age mask and the
+       bit 8 read, and that an op counts only if it is in flight both in
+       cycle n + 1 and at the compare in cycle n + 2, as the frozen RTL and
+       the ECO two patch do
+     - Bench, ``+test=review`` on every revision: a scalar store checked in
+       cycle n right behind a packet with bit 8 at 1 and an older load in
+       flight that it does not overlap, with the packet leaving the extent
+       stage in cycle n + 1 (the check's C1) and a stall expected from the
+       pointer test. The same packet one cycle earlier gives a stall in
+       ``vlsu_eco2`` only. To be added.
+   * - E3
+     - The bit 8 cases of the interface specification did not give the
+       value in force before each case. The store with ``vseq`` 21 behind
+       load 20 and packet 21 (1), listed as free, stalls in ``vlsu_eco2``
+       if an earlier case left the bit at 1.
+     - Low
+     - Each case stands alone and starts with bit 8 at 0, after a reset or
+       behind a packet with bit 8 at 0, and the table says what a start at
+       1 changes. The specification's example gives the value before its
+       packets.
+     - Bench, ``+test=config`` on ``vlsu_eco2``: every directed bit 8 case
+       starts from a known value, after a reset or behind a packet of its
+       own with bit 8 at 0. To be added.
+   * - E4
+     - In the case of load 29 and packets 30 (1) and 31 (0), the store with
+       ``vseq`` 32 had no time given. Checked before packet 31 has reached
+       the range table, it stalls on the pointer test in every revision,
+       where the table said free.
+     - Low
+     - The row presents the store after both packets have completed, the
+       interface says that of two consecutive packets the first governs
+       only the accesses between them, and the specification's example of
+       two packets uses the same numbers as the table
+     - Bench, ``+test=config`` on ``vlsu_eco2``: the case of the two
+       packets, with the load's fill held, and stores with ``vseq`` 30, 31
+       and 32 presented after both packets have completed (free, stall,
+       free), then once more from bit 8 at 1 (stall, stall, free). To be
+       added.
