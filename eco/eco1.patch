@@ -49,29 +49,27 @@ diff -u a/rtl/vlsu_extent.sv b/rtl/vlsu_extent.sv
    // verilator lint_off UNUSEDSIGNAL
    logic [40:0] far_end;
    // verilator lint_on UNUSEDSIGNAL
-@@ -192,6 +194,26 @@
+@@ -192,6 +194,24 @@
    assign table_write_first = wraps ? '0 : (stage.negative ? far_line : near_line);
    assign table_write_last = wraps ? '1 : (stage.negative ? near_line : far_line);
  
 +  // 16-byte chunks of the two ends. The near end of a negative stride is the last byte of
-+  // the first segment. An extent over every line, wrapped or not, covers both end lines
-+  // whole, so the chunk test never narrows it.
++  // the first segment. A wrapped extent covers both end lines whole, so the chunk test never
++  // narrows it.
 +  logic [3:0] near_fields;
 +  logic [5:0] near_tail;
 +  logic [5:0] near_low;
 +  logic [1:0] near_chunk;
 +  logic [1:0] far_chunk;
-+  logic       whole_space;
 +
 +  assign near_fields = {1'b0, stage.cmd.nf} + 4'd1;
 +  assign near_tail = 6'((7'(near_fields) << stage.cmd.eew) - 7'd1);
 +  assign near_low = stage.cmd.base[5:0] + near_tail;
 +  assign near_chunk = stage.negative ? near_low[5:4] : stage.cmd.base[5:4];
 +  assign far_chunk = far_end[5:4];
-+  assign whole_space = table_write_first == '0 && table_write_last == '1;
 +
-+  assign table_write_first_chunk = whole_space ? 2'd0 : (stage.negative ? far_chunk : near_chunk);
-+  assign table_write_last_chunk = whole_space ? 2'd3 : (stage.negative ? near_chunk : far_chunk);
++  assign table_write_first_chunk = wraps ? 2'd0 : (stage.negative ? far_chunk : near_chunk);
++  assign table_write_last_chunk = wraps ? 2'd3 : (stage.negative ? near_chunk : far_chunk);
 +
    // An op with an active element moves only with a free table entry, and every op and
    // packet only when the handoff register is free.

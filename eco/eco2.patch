@@ -36,7 +36,7 @@ diff -u a/rtl/vlsu_extent.sv b/rtl/vlsu_extent.sv
  
    // line generator
    output logic                  op_valid,
-@@ -237,6 +238,25 @@
+@@ -235,6 +236,25 @@
          op_valid <= stage_moves;
      end
  
