@@ -67,3 +67,62 @@ proc save_stage {name} {
     global pnr_dir
     write_db $pnr_dir/$name.odb
 }
+
+# Input port registers: flops whose data input an input port reaches through logic alone.
+# Clock, reset and scan enable are left out, since they reach every flop.
+proc port_registers {} {
+    set inputs [delete_from_list [all_inputs] [get_ports {clk rst_n scan_en}]]
+    set registers [dict create]
+    foreach pin [get_fanout -from $inputs -endpoints_only] {
+        if {[get_property $pin lib_pin_name] eq "D"} { dict set registers [[sta::sta_to_db_inst [get_property $pin instance]] getName] 1 }
+    }
+    return $registers
+}
+
+# Hold endpoints by class, worst over the corners loaded: short of hold, and met within the
+# margin, for data inputs of port registers and of other flops, scan inputs and bank inputs.
+# Also counts the hold buffers that repair has placed so far.
+proc hold_census {label margin registers} {
+    global macro_master
+    set block [ord::get_db_block]
+    set short [dict create port 0 data 0 scan 0 bank 0]
+    set within [dict create port 0 data 0 scan 0 bank 0]
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master]} {
+            set class [expr {[dict exists $registers [$inst getName]] ? "port" : "data"}]
+            set checks [list [list D $class] {SI scan}]
+        } elseif {$master eq $macro_master} {
+            set checks {}
+            foreach iterm [$inst getITerms] {
+                set mterm [$iterm getMTerm]
+                if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+                    lappend checks [list [$mterm getName] bank]
+                }
+            }
+        } else {
+            continue
+        }
+        foreach check $checks {
+            lassign $check pin_name class
+            set slack [get_property [sta::db_to_sta_pin [$inst findITerm $pin_name]] slack_min]
+            if {$slack eq "INF" || $slack eq ""} continue
+            if {$slack < 0} {
+                dict incr short $class
+            } elseif {$slack < $margin} {
+                dict incr within $class
+            }
+        }
+    }
+    set buffers 0
+    set area 0.0
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    foreach inst [$block getInsts] {
+        if {[string match hold* [$inst getName]]} {
+            incr buffers
+            set master [$inst getMaster]
+            set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        }
+    }
+    puts [format "hold census %s: short of hold %s; met within %s ps %s; hold buffers %d, %.1f um2" $label $short $margin $within $buffers $area]
+}

@@ -32,6 +32,9 @@ foreach bank [$block getInsts] {
 global_connect
 detailed_placement
 
+# Input port registers, for the hold census below
+set port_registers [port_registers]
+
 # Register tree. The platform prices clock wires at 51 ohm/um, but the trunks run on M5,
 # which has 19. The router's own tree options (skew bound, no copies) come from the make include.
 set_wire_rc -clock -layer M5
@@ -94,12 +97,20 @@ dict for {name entry} $bank_leaves {
 }
 detailed_placement
 
-# Setup at SS, then hold at every corner with the RVT buffers and delay cells freed. Pins
-# and logic stay as synthesis left them. The small hold margin covers routing; a larger one
-# pads every scan link, most of which meet hold by 5 to 20 ps.
+# Setup at SS, then hold at every corner with RVT delay cells. Most ends that miss hold are
+# input port registers, whose minimum input delay counts from the early arrival of the mean
+# register while they capture on their own late one, and bank inputs, by 10 to 50 ps at FF.
+# These get the two largest delay cells first, which give the most delay per area (34 ps
+# for 0.10 um2 at FF, against 12 ps for 0.06), and what is left the smallest that do. Ends
+# that meet hold get no padding: with a 5 ps margin kept at every end, the repair padded
+# 1,700 scan links that met hold narrowly, and the routed stages repair what routing takes.
 repair_timing -setup -skip_pin_swap
-unset_dont_use [get_lib_cells {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
-repair_timing -hold -hold_margin 5
+unset_dont_use [get_lib_cells {HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
+hold_census "before repair" 2 $port_registers
+repair_timing -hold -hold_margin -8
+unset_dont_use [get_lib_cells {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}]
+repair_timing -hold -hold_margin 2 -hold_missed_only
+hold_census "after repair" 2 $port_registers
 
 detailed_placement
 check_placement -verbose

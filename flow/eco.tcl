@@ -65,7 +65,9 @@ for {set round 1} {$round <= 4} {incr round} {
     unset_case_analysis [get_ports scan_en]
     repair_design -slew_margin 20 -cap_margin 10
     set_case_analysis 0 [get_ports scan_en]
-    repair_timing -hold -hold_margin 3
+    # Hold pads only the ends that miss, to 1 ps: a 3 ps margin at every end took 3,000
+    # buffers here, for 138 ends that missed.
+    repair_timing -hold -hold_margin 1 -hold_missed_only
     repair_timing -setup -skip_pin_swap
     detailed_placement
 

@@ -23,8 +23,14 @@ report_worst_slack -min
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -skip_pin_swap
-unset_dont_use [get_lib_cells {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
-repair_timing -hold -hold_margin 5
+# Hold as in the tree stage: large delay cells first, and no padding of ends that meet it
+set port_registers [port_registers]
+hold_census "before repair" 2 $port_registers
+unset_dont_use [get_lib_cells {HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
+repair_timing -hold -hold_margin -8
+unset_dont_use [get_lib_cells {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}]
+repair_timing -hold -hold_margin 2 -hold_missed_only
+hold_census "after repair" 2 $port_registers
 repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 global_route -end_incremental

@@ -17,8 +17,12 @@ puts "shift hold: scan enable held on [llength $scan_enables] flops"
 
 estimate_parasitics -placement
 report_worst_slack -min
-unset_dont_use [get_lib_cells {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
-repair_timing -hold -hold_margin 5
+# Large delay cells first for the ends that miss by more, then the smallest that do, and no
+# padding of ends that meet hold, as in the tree stage.
+unset_dont_use [get_lib_cells {HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
+repair_timing -hold -hold_margin -8
+unset_dont_use [get_lib_cells {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}]
+repair_timing -hold -hold_margin 2 -hold_missed_only
 
 detailed_placement
 check_placement -verbose
