@@ -37,3 +37,6 @@ EARLY_RUN = $(SIGNOFF_RUN) --out build/signoff/vlsu.early --early
 # 0.25.0 the typical model of this block came out the same with and without the drivers, and
 # the Makefile leaves them out all the same, so that no other version can add them.
 VIEWS_RUN = THREADS=$(THREADS) $(PIN) laypnr -exit
+
+# an ECO's added logic: gatesyn with tools/eco_logic.tcl, top, source and netlist from the Makefile
+ECO_LOGIC_RUN = THREADS=$(THREADS) $(PIN) gatesyn tools/eco_logic.tcl

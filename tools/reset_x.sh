@@ -11,7 +11,7 @@ command -v poppy > /dev/null || { echo "reset X: FAIL, poppy is not installed"; 
 for file in "$netlist" tb/fakeregfile_128x64.sv "$models/asap7sc7p5t_SEQ_RVT_TT_220101.v"; do
   [ -f "$file" ] || { echo "reset X: FAIL, missing $file"; exit 1; }
 done
-rtl=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))') && [ -n "$rtl" ] ||
+rtl=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "${DESIGN_JSON:-design.json}") && [ -n "$rtl" ] ||
   { echo "reset X: FAIL, design.json gives no source files"; exit 1; }
 
 # The kit has Verilog models of its RVT cells only, so the copy names the RVT twin of every
