@@ -164,10 +164,19 @@ views:
 # The project's own checks of the final database and netlists, for the targets that sign-off
 # does not measure. They read what the flow has built and build nothing, so a missing input
 # fails its check. Every check runs and prints one line, and the target fails if any failed.
+# LEVEL picks the revision: vlsu (the base), vlsu_eco1 or vlsu_eco2.
 .PHONY: checks
-CHECKS_DIR := build/checks
-FINAL_DB := $(PNR_DIR)/12_final.odb
-SCAN_NETLIST ?= $(firstword $(wildcard $(PNR_DIR)/12_final.v) $(PLACED_NETLIST))
+LEVEL ?= vlsu
+LEVEL_DB_vlsu := $(PNR_DIR)/12_final
+LEVEL_DB_vlsu_eco1 := build/eco1/pnr/final
+LEVEL_DB_vlsu_eco2 := build/eco2/pnr/final
+LEVEL_DESIGN_vlsu := design.json
+LEVEL_DESIGN_vlsu_eco1 := build/eco1/design.json
+LEVEL_DESIGN_vlsu_eco2 := build/eco2/design.json
+LEVEL_DB = $(LEVEL_DB_$(LEVEL))
+CHECKS_DIR = build/checks/$(LEVEL)
+FINAL_DB = $(LEVEL_DB).odb
+SCAN_NETLIST ?= $(LEVEL_DB).v
 SCAN_FILES = SCAN_NETLIST=$(SCAN_NETLIST) SCAN_LENGTHS=$(CHECKS_DIR)/scan_lengths.txt
 
 # $(call check,NAME,COMMAND): run one check into its log, print its verdict and last line
@@ -178,33 +187,100 @@ define check
 endef
 
 checks:
-	@mkdir -p $(CHECKS_DIR); rm -f $(CHECKS_DIR)/failed; date +%s > $(CHECKS_DIR)/start
+	@test -n "$(LEVEL_DB)" || { echo "checks: LEVEL is vlsu, vlsu_eco1 or vlsu_eco2, not '$(LEVEL)'"; exit 1; }
+	@mkdir -p $(CHECKS_DIR); rm -f $(CHECKS_DIR)/failed; date +%s > $(CHECKS_DIR)/start; echo "checks of $(LEVEL)"
 	$(call check,floorplan,CHECK_DB=$(FINAL_DB) $(PNR_RUN) scripts/check_floorplan.tcl)
 	$(call check,slvt,CHECK_DB=$(FINAL_DB) $(PNR_RUN) scripts/check_slvt.tcl)
 	$(call check,clock_SS,CHECK_DB=$(FINAL_DB) CLOCK_CORNER=SS CLOCK_OUT=$(CHECKS_DIR) $(PNR_RUN) scripts/clock_report.tcl)
 	$(call check,clock_TT,CHECK_DB=$(FINAL_DB) CLOCK_CORNER=TT CLOCK_OUT=$(CHECKS_DIR) $(PNR_RUN) scripts/clock_report.tcl)
 	$(call check,clock_FF,CHECK_DB=$(FINAL_DB) CLOCK_CORNER=FF CLOCK_OUT=$(CHECKS_DIR) $(PNR_RUN) scripts/clock_report.tcl)
 	$(call check,scan_shift,$(SCAN_FILES) $(PNR_RUN) scripts/scan_chains.tcl && $(SCAN_FILES) THREADS=$(THREADS) $(PIN) sh scripts/scan_shift.sh)
-	$(call check,reset_x,$(RESET_X_RUN) $(PNR_DIR)/12_final.v)
+	$(call check,reset_x,DESIGN_JSON=$(LEVEL_DESIGN_$(LEVEL)) $(RESET_X_RUN) $(LEVEL_DB).v)
 	@echo "checks: $$(( $$(date +%s) - $$(cat $(CHECKS_DIR)/start) )) s"
 	@test ! -f $(CHECKS_DIR)/failed || { echo "checks failed: $$(paste -sd ' ' $(CHECKS_DIR)/failed)"; exit 1; }
 
-# The whole sign-off of the base revision, from the GDS on: the project's checks, then the
-# sign-off command even if a check failed, so that one run reports every miss.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# ECO levels. Each starts from the final database of the level below: the patched RTL is
+# synthesized for the equivalence checks, the ECO's added logic on its own, and the change,
+# its route and repair, fill and the GDS follow as stages of their own.
+ECO_SYNTH_RUN = RTL_FILES="$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' build/$(1)/design.json)" \
+	SYNTH_SDC=$(FUNC_SDC) SYNTH_DIR=build/$(1)/synth THREADS=$(THREADS) $(PIN) gatesyn tools/synth.tcl
+ECO_BELOW_eco1 := $(PNR_DIR)/12_final.odb
+ECO_BELOW_eco2 := build/eco1/pnr/final.odb
+
+# $(call eco_level,LEVEL): the stages of one ECO level
+define eco_level
+$(STAMPS)/$(1)_rtl.hash: FORCE
+	$$(call stamp,$(1)_rtl,$(RTL_FILES) $(wildcard eco/*.patch) scripts/eco_rtl.sh design.json,eco_rtl)
+build/$(1)/design.json: $(STAMPS)/$(1)_rtl.hash
+	sh scripts/eco_rtl.sh $(1)
+
+$(STAMPS)/$(1)_synth.hash: build/$(1)/design.json FORCE
+	$$(call stamp,$(1)_synth,build/$(1)/design.json build/$(1)/rtl/*.sv tools/synth.tcl $(SDC_FILES),$(SYNTH_RUN))
+build/$(1)/synth/vlsu.v: $(STAMPS)/$(1)_synth.hash
+	@mkdir -p build/$(1)/synth
+	$$(call ECO_SYNTH_RUN,$(1)) > build/$(1)/synth.log 2>&1 || { tail -20 build/$(1)/synth.log; exit 1; }
+	@cat build/$(1)/synth/summary.txt
+
+$(STAMPS)/$(1)_logic.hash: FORCE
+	$$(call stamp,$(1)_logic,eco/$(1)_logic.sv tools/eco_logic.tcl constraints/vlsu_eco_logic.sdc,$(ECO_LOGIC_RUN))
+build/$(1)/$(1)_logic.v: $(STAMPS)/$(1)_logic.hash
+	@mkdir -p build/$(1)
+	ECO_TOP=vlsu_$(1)_logic ECO_FILE=eco/$(1)_logic.sv ECO_NETLIST=$$@ $(ECO_LOGIC_RUN) > build/$(1)/$(1)_logic.log 2>&1 || { tail -20 build/$(1)/$(1)_logic.log; exit 1; }
+
+$(STAMPS)/$(1)_change.hash: $(ECO_BELOW_$(1)) build/$(1)/$(1)_logic.v FORCE
+	$$(call stamp,$(1)_change,flow/$(1).tcl flow/eco_common.tcl $(FLOW_COMMON) $(ECO_BELOW_$(1)) build/$(1)/$(1)_logic.v,$(PNR_RUN))
+build/$(1)/pnr/eco_change.odb: $(STAMPS)/$(1)_change.hash
+	@mkdir -p build/$(1)/pnr/reports
+	$(PNR_RUN) flow/$(1).tcl > build/$(1)/pnr/eco_change.log 2>&1 || { tail -20 build/$(1)/pnr/eco_change.log; exit 1; }
+	@grep '^eco' build/$(1)/pnr/eco_change.log
+
+$(STAMPS)/$(1)_route.hash: build/$(1)/pnr/eco_change.odb FORCE
+	$$(call stamp,$(1)_route,flow/eco_route.tcl flow/eco_common.tcl $(FLOW_COMMON) build/$(1)/pnr/eco_change.odb,$(PNR_RUN))
+build/$(1)/pnr/eco_route.odb: $(STAMPS)/$(1)_route.hash
+	ECO_DIR=build/$(1)/pnr $(PNR_RUN) flow/eco_route.tcl > build/$(1)/pnr/eco_route.log 2>&1 || { tail -20 build/$(1)/pnr/eco_route.log; exit 1; }
+	@grep '^eco' build/$(1)/pnr/eco_route.log
+
+$(STAMPS)/$(1)_final.hash: build/$(1)/pnr/eco_route.odb FORCE
+	$$(call stamp,$(1)_final,flow/eco_final.tcl $(FLOW_COMMON) build/$(1)/pnr/eco_route.odb,$(PNR_RUN))
+build/$(1)/pnr/final.odb build/$(1)/pnr/final.def build/$(1)/pnr/final.v: $(STAMPS)/$(1)_final.hash
+	ECO_DIR=build/$(1)/pnr $(PNR_RUN) flow/eco_final.tcl > build/$(1)/pnr/eco_final.log 2>&1 || { tail -20 build/$(1)/pnr/eco_final.log; exit 1; }
+	@grep '^eco' build/$(1)/pnr/eco_final.log
+
+$(STAMPS)/$(1)_gds.hash: build/$(1)/pnr/final.def FORCE
+	$$(call stamp,$(1)_gds,flow/gds.py build/$(1)/pnr/final.def,$(GDS_RUN))
+build/$(1)/pnr/final.gds: $(STAMPS)/$(1)_gds.hash
+	$(GDS_RUN) flow/gds.py build/$(1)/pnr/final.def $$@ > build/$(1)/pnr/gds.log 2>&1 || { tail -20 build/$(1)/pnr/gds.log; exit 1; }
+
+.PHONY: $(1)
+$(1): build/$(1)/pnr/final.gds build/$(1)/synth/vlsu.v
+endef
+$(eval $(call eco_level,eco1))
+$(eval $(call eco_level,eco2))
+
+# The whole sign-off of every level, from the GDS on: the project's checks of each, then the
+# sign-off command on each even if a check failed, so that one run reports every miss, and a
+# verdict line per level at the end. SIGNOFF_FLAGS=--record renews each level's record of figures.
 SIGNOFF_FLAGS ?=
-signoff: $(FINAL_GDS)
-	@status=0; $(MAKE) --no-print-directory checks || status=1; \
-	 $(SIGNOFF_RUN) $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; exit $$status
+SIGNOFF_LEVELS ?= vlsu vlsu_eco1 vlsu_eco2
+signoff: $(FINAL_GDS) eco1 eco2
+	@rm -f build/signoff/verdicts.txt; status=0; \
+	 for level in $(SIGNOFF_LEVELS); do \
+	   $(MAKE) --no-print-directory checks LEVEL=$$level || status=1; \
+	   $(PIN) signoff run signoff/$$level.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$$level \
+	     > build/signoff/$$level.log 2>&1 || status=1; \
+	   tail -n 30 build/signoff/$$level.log | grep -v '^SIGNOFF'; \
+	   grep '^SIGNOFF' build/signoff/$$level.log >> build/signoff/verdicts.txt || echo "SIGNOFF ERROR $$level: no verdict" >> build/signoff/verdicts.txt; \
+	   if [ $$level != vlsu ]; then python3 scripts/eco_moved.py build/signoff/$$level/report.json \
+	     $$(sed -n 's/^start *= *"\(.*\)"/\1/p' signoff/$$level.toml) || status=1; fi; \
+	 done; \
+	 cat build/signoff/verdicts.txt; exit $$status
 
 model:
 	sh model/run.sh
 
 # ECO revisions: the frozen RTL with the patches of eco/ applied, under build/eco1 and build/eco2
 .PHONY: eco-rtl
-eco-rtl:
-	sh scripts/eco_rtl.sh eco1
-	sh scripts/eco_rtl.sh eco2
+eco-rtl: build/eco1/design.json build/eco2/design.json
 
 check-floorplan: $(PNR_DIR)/6_detail_place.odb
 	CHECK_DB=$(PNR_DIR)/6_detail_place.odb $(PNR_RUN) scripts/check_floorplan.tcl
