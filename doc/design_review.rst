@@ -347,15 +347,19 @@ added, with the run and revision it belongs to.
        starts from a known value, after a reset or behind a packet of its
        own with bit 8 at 0. To be added.
    * - E4
-     - In the case of load 29 and packets 30 (1) and 31 (0), the store with
-       ``vseq`` 32 had no time given. Checked before packet 31 has reached
-       the range table, it stalls on the pointer test in every revision,
-       where the table said free.
+     - The integration notes said that while bit 8 is 0 the ECO revision
+       behaves exactly as the base with ECO one. After load 29 and packets
+       30 (1) and 31 (0) the bit is 0, yet a store with ``vseq`` 31 stalls
+       in ``vlsu_eco2`` and is free in ``vlsu_eco1``. The same case also
+       left the time of the store with ``vseq`` 32 open, which stalls on
+       the pointer test if checked before packet 31 reaches the table.
      - Low
-     - The row presents the store after both packets have completed, the
-       interface says that of two consecutive packets the first governs
-       only the accesses between them, and the specification's example of
-       two packets uses the same numbers as the table
+     - The integration notes now say that an access for which the bit in
+       force is 0, and every access while no packet since reset has set
+       it, is judged as by ``vlsu_eco1``. The row presents the stores after
+       both packets have completed, and the interface says that of two
+       consecutive packets the first governs only the accesses between
+       them
      - Bench, ``+test=config`` on ``vlsu_eco2``: the case of the two
        packets, with the load's fill held, and stores with ``vseq`` 30, 31
        and 32 presented after both packets have completed (free, stall,

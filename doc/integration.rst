@@ -59,8 +59,11 @@ Configuration bit 8
 Bit 8 of the configuration payload (``store_waits_for_loads``) makes every
 scalar store wait for all older vector loads in flight. Only the ECO revision
 has it, and the base ignores it. It is pending the customer's safety-case
-approval. The bit resets to 0 and is set only by a configuration packet, and
-while it is 0 the ECO revision behaves exactly as the base with ECO one. Every
+approval. The bit resets to 0 and is set only by a configuration packet. An
+access for which the bit in force is 0, and every access while no packet since
+reset has set it, is judged by the ECO revision exactly as by the base with
+ECO one. Clearing the bit does not change the verdict of stores placed in
+program order between the packet that set it and the one that cleared it. Every
 packet writes the whole payload, so a packet that sets bit 8 must carry the
 wanted L2 request limit in bits 6:0 as well.
 

@@ -505,9 +505,10 @@ Overlap at 16 bytes
 numbered by bits 5:4 of a byte address. A naturally aligned scalar access
 lies in one chunk. Let the access lie in line L and chunk c, and let the
 extent's first byte lie in line ``first_line`` and chunk ``first_chunk`` and
-its last byte in ``last_line`` and ``last_chunk``. An extent that covers the
-whole space has ``first_chunk`` 0 and ``last_chunk`` 3. This holds when it
-wraps, and also when it reaches from line 0 to line 2^34 - 1 without a wrap.
+its last byte in ``last_line`` and ``last_chunk``. An extent that wraps covers
+the whole space and has ``first_chunk`` 0 and ``last_chunk`` 3. An extent
+that does not wrap keeps the chunks of its own first and last byte, also when
+its lines run from 0 to 2^34 - 1.
 The access overlaps the op when all of these hold:
 
 * ``first_line`` <= L <= ``last_line``,
@@ -624,16 +625,16 @@ only 0x1F88 to 0x1F8F of line 0x7E, yet chunk 3 of that line overlaps.
      - Stall
      - Stall
    * - ``vlse64.v``, base 0x20, stride 0x7FFFFFFFE0, ``vl`` 3
-     - 0x20 to 0xFFFFFFFFE7 without a wrap, lines 0 to 2^34 - 1, so chunks
-       0 to 3 at the ends
+     - 0x20 to 0xFFFFFFFFE7 without a wrap, lines 0 to 2^34 - 1, chunks 2
+       and 2 at the ends
      - Store to 0x10 (line 0, chunk 1)
      - Stall
-     - Stall
+     - Free
    * - Same
      - Same
      - Store to 0xFFFFFFFFF0 (line 2^34 - 1, chunk 3)
      - Stall
-     - Stall
+     - Free
 
 Stores behind vector loads
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -868,20 +868,21 @@ lines.
      - Contents
    * - ``first_chunk``
      - 2
-     - Bits 5:4 of the extent's first byte, or 0 when the extent covers every
-       line
+     - Bits 5:4 of the extent's first byte, or 0 when the extent wraps
    * - ``last_chunk``
      - 2
-     - Bits 5:4 of the extent's last byte, or 3 when the extent covers every
-       line
+     - Bits 5:4 of the extent's last byte, or 3 when the extent wraps
 
 The first and last byte are the ends of the extent that the base already
 computes. For a unit-stride op or a non-negative stride, the first byte is the
 base and the last byte is the last byte of element ``vl - 1``'s last field.
 With a negative stride the first byte is field 0 of element ``vl - 1`` and the
 last byte is the last byte of element 0's last field, which can lie in the
-line after the base. An extent covers every line when it wraps past the 40-bit
-space, and also when it reaches from line 0 to line 2^34 - 1 without a wrap.
+line after the base. An extent that wraps past the 40-bit space covers every
+line, and its chunks are taken as 0 and 3, so the chunk test never narrows it.
+The wrap is the extent stage's own test. An extent that does not wrap keeps the
+chunks of its first and last byte, also where its lines run from 0 to
+2^34 - 1.
 The interface specification gives the formulas, including segment ops, in its
 section Scalar ordering port.
 
