@@ -9,7 +9,7 @@ SYNTH_DIR := build/synth
 PNR_DIR := build/pnr
 STAMPS := build/stamps
 FUNC_SDC := constraints/vlsu_func.sdc
-SDC_FILES := $(wildcard constraints/*.sdc)
+SDC_FILES := $(filter-out constraints/vlsu_eco_logic.sdc,$(wildcard constraints/*.sdc))
 
 # RTL in order, from the integration file
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
