@@ -1,8 +1,9 @@
-# Equivalence of a layout netlist with the RTL: tclsh tools/eqcheck.tcl NETLIST (RTL_FILES, THREADS from make).
+# Equivalence of a layout netlist with the RTL: tclsh tools/eqcheck.tcl NETLIST (RTL_FILES, THREADS from make;
+# an ECO level also gives EQ_WORK for its job folder and EQ_STAGES for its synthesis hints).
 # eqcheck refuses symbolic links and inputs in its working folder, so the job runs in the
 # real build folder with its inputs one folder below. Only exit 0 passes.
 set netlist [file normalize [lindex $argv 0]]
-set work [file normalize build/eqcheck]
+set work [file normalize [expr {[info exists ::env(EQ_WORK)] ? $::env(EQ_WORK) : "build/eqcheck"}]]
 set inputs $work/in
 file delete -force $work
 file mkdir $inputs
@@ -37,7 +38,7 @@ puts -nonewline $copy $text
 close $copy
 
 # hints from synthesis
-file copy build/synth/stages $inputs/stages
+file copy [expr {[info exists ::env(EQ_STAGES)] ? $::env(EQ_STAGES) : "build/synth/stages"}] $inputs/stages
 
 # Where the reference holds x (undriven nets, indexes past an end, open cases), an x may
 # take either value in the netlist, as synthesis was free to choose.
