@@ -292,14 +292,36 @@ ir-placed: $(PNR_DIR)/6_detail_place.odb
 eqcheck: $(PLACED_NETLIST)
 	$(EQCHECK_RUN) $(PLACED_NETLIST)
 
+# Equivalence of an ECO level's final netlist with its patched RTL: make eqcheck-eco1 or
+# eqcheck-eco2. Like the checks, it reads what the flow has built and builds nothing.
+eqcheck-%:
+	@for file in build/$*/pnr/final.v build/$*/synth/stages build/$*/design.json; do \
+	   test -e $$file || { echo "eqcheck: $$file is missing"; exit 1; }; done
+	RTL_FILES="$$(python3 -c 'import json; print(" ".join(json.load(open("build/$*/design.json"))["files"]))')" \
+	EQ_WORK=build/$*/eqcheck EQ_STAGES=build/$*/synth/stages THREADS=$(THREADS) $(PIN) tclsh tools/eqcheck.tcl build/$*/pnr/final.v
+
 early: $(PLACED_DEF)
 	$(EARLY_RUN) $(PLACED_DEF)
 
 # continuous integration: sign-off's design, bench, mutant and coverage checks, then the flow
-# to detailed placement with the floorplan, equivalence and early checks on its results
+# to detailed placement with the floorplan, equivalence and early checks on its results. The
+# ECO levels run beside the flow on cores of their own: lock, design and bench on the patched
+# RTL, and the early checks on each level's synthesized netlist.
+ECO_CORES ?= 8-14
+ECO_THREADS ?= 7
 ci:
 	$(SIGNOFF_RUN) --only lock,design,bench,mutants,coverage --out build/signoff/ci
-	$(MAKE) place check-floorplan eqcheck early
+	@mkdir -p build; { $(MAKE) --no-print-directory ci-eco CORES=$(ECO_CORES) THREADS=$(ECO_THREADS) > build/ci_eco.log 2>&1; \
+	   echo $$? > build/ci_eco.status; } & \
+	 $(MAKE) --no-print-directory place check-floorplan eqcheck early; status=$$?; wait; \
+	 cat build/ci_eco.log; test $$status = 0 && test "$$(cat build/ci_eco.status)" = 0
+
+.PHONY: ci-eco
+ci-eco: build/eco1/synth/vlsu.v build/eco2/synth/vlsu.v
+	for level in eco1 eco2; do \
+	  $(PIN) signoff run signoff/vlsu_$$level.toml --only lock,design,bench -j $(THREADS) --out build/signoff/ci_$$level || exit 1; \
+	  $(PIN) signoff run signoff/vlsu_$$level.toml -j $(THREADS) --early build/$$level/synth/vlsu.v || exit 1; \
+	done
 
 clean:
 	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(STAMPS) build/eqcheck build/signoff

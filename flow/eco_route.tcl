@@ -41,7 +41,8 @@ proc listed_nets {report} {
 
 # Rounds of repair on a fresh extraction, until nothing misses or three rounds are done; a
 # fourth extraction only reports. Repairs add and size cells but move none, and the cells
-# that stand are held while the new ones are legalized.
+# that stand are held while the new ones are legalized. Hold is padded to 3 ps at the ends
+# under it, as in the base's last stage.
 for {set round 1} {$round <= 4} {incr round} {
     extract
     report_check_types -max_slew -max_capacitance -violators > $reports/eco_round$round.rpt
@@ -49,7 +50,7 @@ for {set round 1} {$round <= 4} {incr round} {
     set setup [sta::worst_slack -max]
     set hold [sta::worst_slack -min]
     puts [format "eco: round %d, %d nets over a limit, worst setup %.1f ps, worst hold %.1f ps" $round [dict size $slow] $setup $hold]
-    if {(![dict size $slow] && $setup >= 0 && $hold >= 0) || $round == 4} break
+    if {(![dict size $slow] && $setup >= 0 && $hold >= 2.0) || $round == 4} break
 
     set snapshot [eco_snapshot]
     set before [eco_net_pins]
@@ -57,7 +58,7 @@ for {set round 1} {$round <= 4} {incr round} {
     unset_case_analysis [get_ports scan_en]
     repair_design -slew_margin 20 -cap_margin 10
     set_case_analysis 0 [get_ports scan_en]
-    repair_timing -hold -hold_margin 2 -skip_cell_moves
+    repair_timing -hold -hold_margin 3 -hold_missed_only -skip_cell_moves
     repair_timing -setup -skip_pin_swap -skip_cell_moves
     eco_legalize $snapshot
     set again [eco_unroute $before]
