@@ -35,8 +35,12 @@ names = ["sc_chk_addr[0]", "sc_chk_addr[1]", "sc_chk_addr[2]", "sc_chk_addr[3]",
 reason = "chunk-granular ordering checks; the byte enables carry a store's position in its word"
 
 # The ECO starts from the base's routed database. Outline, pins, macros, power grid and
-# clock tree stay as they are; placement may change only for the cells listed.
+# clock tree stay as they are, and so does the place of every cell that stands.
 [frozen]
 start = "build/pnr/12_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "a functional ECO on the routed database of the level below"
+# ECO one's 74 new flops (the check's chunk at C0 and C1, and each entry's end chunks) are
+# sinks that the tree did not have. Each hangs on the clock net of a flop of its own group,
+# and no clock cell is added or moved.
+except = ["u_order.c0_chunk*", "u_order.g_group*.chunk*", "u_order.g_entry*_chunk_q*"]
+reason = "a functional ECO on the routed database of the level below; the listed flops are its new clock sinks"

@@ -35,8 +35,12 @@ names = ["sc_chk_addr[0]", "sc_chk_addr[1]", "sc_chk_addr[2]", "sc_chk_addr[3]",
 reason = "chunk-granular ordering checks; the byte enables carry a store's position in its word"
 
 # The ECO starts from ECO one's routed database. Outline, pins, macros, power grid and
-# clock tree stay as they are; placement may change only for the cells listed.
+# clock tree stay as they are, and so does the place of every cell that stands.
 [frozen]
 start = "build/eco1/pnr/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "a functional ECO on the routed database of the level below"
+# ECO two's 66 new flops (bit 8 now and at the last 64 sequence numbers, and the check's C1
+# register) are sinks that the tree did not have. Each hangs on the clock net of a flop of
+# its own group, and no clock cell is added or moved.
+except = ["u_extent.store_wait*", "u_order.c1_store_wait*"]
+reason = "a functional ECO on the routed database of the level below; the listed flops are its new clock sinks"
