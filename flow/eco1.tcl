@@ -20,7 +20,10 @@ set snapshot [eco_snapshot]
 set before [eco_net_pins]
 global_route -start_incremental
 
-# New flops, each on the clock net and chain of a flop of its own group
+eco_trace_chains
+
+# New flops, each on the clock net of a flop of its own group and in the nearest chain
+# with room
 set flops {}
 for {set bit 0} {$bit < 2} {incr bit} {
     lappend flops [eco_flop "u_order.c0_chunk\[$bit\]\$_DFF_P_" "u_order.c0_line\[$bit\]\$_DFF_P_"]
@@ -132,11 +135,15 @@ for {set entry 0} {$entry < 16} {incr entry} {
 }
 puts "eco1: [llength $flops] flops, $masked mask loads moved behind the chunk test"
 
+set lengths [lmap chain $::eco_chains { llength $chain }]
+puts "eco1: chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops with the new ones"
+
 set added [eco_add_logic build/eco1/eco1_logic.v eco1_ $connect]
 puts "eco1: [llength $added] cells of added logic"
 
-# Places beside the logic joined, legal places with every other cell held, and routes
-eco_place [concat $flops $added]
+# The logic goes beside what it joins and the flops stay on their clock siblings, then all
+# take legal places with every other cell held, and the changed nets are routed
+eco_place $added
 eco_legalize $snapshot
 eco_count "after the change" $snapshot
 puts "eco1: [eco_unroute $before] nets to route again"

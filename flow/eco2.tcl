@@ -19,13 +19,34 @@ set snapshot [eco_snapshot]
 set before [eco_net_pins]
 global_route -start_incremental
 
-# New flops. The history and the current value sit with the check's C0 registers, which
-# read them, spread over their ungated leaves; the C1 register sits with C1's pointer test.
+eco_trace_chains
+
+# New flops. The history and the current value sit with the ordering unit, which reads them
+# at C1. They take the ungated clock leaves there, a few on each, so that no leaf slows: a
+# first layout put them on the four leaves of the C0 address registers, which reached 142 ps
+# of clock slew at SS. The C1 register sits with C1's pointer test.
+set leaves [dict create]
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]] || ![regexp {^u_(order|extent)\.} [$inst getName]]} continue
+    set net [[$inst findITerm CLK] getNet]
+    if {![string match clknet_leaf_*_clk [$net getName]] || [dict exists $leaves [$net getName]]} continue
+    set driver [[[$net getFirstOutput] getInst] getMaster]
+    set sibling [string map {\\[ [ \\] ]} [$inst getName]]
+    dict set leaves [$net getName] [list [expr {[string match BUFx4* [$driver getName]] ? 3 : 6}] $sibling]
+}
+set places {}
+dict for {name leaf} $leaves {
+    lassign $leaf room sibling
+    for {set count 0} {$count < $room} {incr count} { lappend places [list $count $sibling] }
+}
+set places [lsort -integer -index 0 $places]
+if {[llength $places] < 65} { error "eco2: the ungated leaves have room for [llength $places] flops, not 65" }
+puts "eco2: [dict size $leaves] ungated clock leaves in the ordering and extent units"
+
 set flops {}
-lappend flops [eco_flop "u_extent.store_wait\$_DFFE_PP_" "u_order.c0_store\$_DFF_P_"]
+lappend flops [eco_flop "u_extent.store_wait\$_DFFE_PP_" [lindex $places 0 1]]
 for {set index 0} {$index < 64} {incr index} {
-    set sibling "u_order.c0_line\[[expr {$index % 34}]\]\$_DFF_P_"
-    lappend flops [eco_flop "u_extent.store_wait_at\[$index\]\$_DFFE_PP_" $sibling]
+    lappend flops [eco_flop "u_extent.store_wait_at\[$index\]\$_DFFE_PP_" [lindex $places [expr {$index + 1}] 1]]
 }
 lappend flops [eco_flop "u_order.c1_store_wait\$_DFF_P_" "u_order.c1_ahead\$_DFF_P_"]
 
@@ -78,10 +99,15 @@ set net [odb::dbNet_create $block eco2_verdict_stall_d]
 $verdict_d connect $net
 dict set connect verdict_stall_d $net
 
+set lengths [lmap chain $::eco_chains { llength $chain }]
+puts "eco2: chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops with the new ones"
+
 set added [eco_add_logic build/eco2/eco2_logic.v eco2_ $connect]
 puts "eco2: [llength $flops] flops, [llength $added] cells of added logic"
 
-eco_place [concat $flops $added]
+# The logic goes beside what it joins and the flops stay on their clock siblings, then all
+# take legal places with every other cell held, and the changed nets are routed
+eco_place $added
 eco_legalize $snapshot
 eco_count "after the change" $snapshot
 puts "eco2: [eco_unroute $before] nets to route again"

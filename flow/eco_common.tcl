@@ -41,24 +41,85 @@ proc eco_snapshot {} {
     return $places
 }
 
-# A new scan flop of the same cell as its sibling, clocked by the sibling's clock net, with the
-# sibling's scan enable, placed on it for legalizing, and stitched into its chain just ahead
-# of it: the new flop takes over the sibling's scan input, and drives it.
+# Scan chains of the block, traced from each scan_in through scan inputs and the buffers and
+# inverters of the links: for each chain, its flops with their places.
+proc eco_through_buffers {net} {
+    set nets [list $net]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} [[[$iterm getInst] getMaster] getName]]} {
+            lappend nets {*}[eco_through_buffers [[[$iterm getInst] findITerm Y] getNet]]
+        }
+    }
+    return $nets
+}
+
+proc eco_trace_chains {} {
+    set block [ord::get_db_block]
+    set ::eco_chains {}
+    set seen [dict create]
+    for {set chain 0} {$chain < 16} {incr chain} {
+        set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+        set flops {}
+        while {1} {
+            set next ""
+            foreach branch [eco_through_buffers $net] {
+                foreach iterm [$branch getITerms] {
+                    if {[[$iterm getMTerm] getName] eq "SI"} { set next [$iterm getInst] }
+                }
+            }
+            if {$next eq "" || [dict exists $seen [$next getName]]} break
+            dict set seen [$next getName] 1
+            lappend flops $next
+            set net [[$next findITerm QN] getNet]
+        }
+        lappend ::eco_chains $flops
+    }
+    set lengths [lmap flops $::eco_chains { llength $flops }]
+    puts "eco: chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops"
+}
+
+# The flop to stitch a new one in front of: the nearest flop of the nearest chain that stays
+# within the chains' balance (2% of the longest, as the floorplan check holds them), so that
+# a cluster of new flops spreads over the chains around it.
+proc eco_chain_place {x y} {
+    set lengths [lmap flops $::eco_chains { llength $flops }]
+    set longest [tcl::mathfunc::max {*}$lengths]
+    set ceiling [expr {[tcl::mathfunc::min {*}$lengths] + max(3, int(0.02 * $longest)) - 1}]
+    set best ""
+    for {set chain 0} {$chain < [llength $::eco_chains]} {incr chain} {
+        if {[lindex $lengths $chain] + 1 > $ceiling} continue
+        foreach flop [lindex $::eco_chains $chain] {
+            lassign [$flop getLocation] fx fy
+            set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+            if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $chain $flop] }
+        }
+    }
+    if {$best eq ""} { error "eco: no chain has room for another flop" }
+    lassign $best distance chain flop
+    return [list $chain $flop]
+}
+
+# A new scan flop of the same cell as its sibling, clocked by the sibling's clock net and
+# placed on it for legalizing. It is stitched into a chain (eco_chain_place) just ahead of a
+# flop there: it takes over that flop's scan input and drives it, with that flop's scan enable.
 proc eco_flop {name sibling_name} {
     set block [ord::get_db_block]
     set sibling [eco_inst $sibling_name]
     set master [$sibling getMaster]
     set flop [odb::dbInst_create $block $master [eco_name $name]]
     [$flop findITerm CLK] connect [[$sibling findITerm CLK] getNet]
-    [$flop findITerm SE] connect [[$sibling findITerm SE] getNet]
-    set scan_in [$sibling findITerm SI]
+    lassign [$sibling getLocation] x y
+    lassign [eco_chain_place $x $y] chain next
+    [$flop findITerm SE] connect [[$next findITerm SE] getNet]
+    set scan_in [$next findITerm SI]
     set chain_net [$scan_in getNet]
     $scan_in disconnect
     [$flop findITerm SI] connect $chain_net
     set output [odb::dbNet_create $block [eco_name $name]_QN]
     [$flop findITerm QN] connect $output
     $scan_in connect $output
-    lassign [$sibling getLocation] x y
+    set flops [lindex $::eco_chains $chain]
+    lset ::eco_chains $chain [linsert $flops [lsearch -exact $flops $next] $flop]
     $flop setLocation $x $y
     $flop setOrient [$sibling getOrient]
     $flop setPlacementStatus PLACED
