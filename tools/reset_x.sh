@@ -3,7 +3,7 @@
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root" || exit 1
 netlist=${1:-build/pnr/12_final.v}
-out=build/checks/reset_x
+out=${RESET_X_OUT:-build/checks/reset_x}
 models=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 mkdir -p "$out"
 
