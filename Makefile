@@ -177,7 +177,7 @@ LEVEL_DB = $(LEVEL_DB_$(LEVEL))
 CHECKS_DIR = build/checks/$(LEVEL)
 FINAL_DB = $(LEVEL_DB).odb
 SCAN_NETLIST ?= $(LEVEL_DB).v
-SCAN_FILES = SCAN_NETLIST=$(SCAN_NETLIST) SCAN_LENGTHS=$(CHECKS_DIR)/scan_lengths.txt
+SCAN_FILES = SCAN_NETLIST=$(SCAN_NETLIST) SCAN_LENGTHS=$(CHECKS_DIR)/scan_lengths.txt SCAN_OUT=$(CHECKS_DIR)/scan
 
 # $(call check,NAME,COMMAND): run one check into its log, print its verdict and last line
 define check
@@ -195,7 +195,7 @@ checks:
 	$(call check,clock_TT,CHECK_DB=$(FINAL_DB) CLOCK_CORNER=TT CLOCK_OUT=$(CHECKS_DIR) $(PNR_RUN) scripts/clock_report.tcl)
 	$(call check,clock_FF,CHECK_DB=$(FINAL_DB) CLOCK_CORNER=FF CLOCK_OUT=$(CHECKS_DIR) $(PNR_RUN) scripts/clock_report.tcl)
 	$(call check,scan_shift,$(SCAN_FILES) $(PNR_RUN) scripts/scan_chains.tcl && $(SCAN_FILES) THREADS=$(THREADS) $(PIN) sh scripts/scan_shift.sh)
-	$(call check,reset_x,DESIGN_JSON=$(LEVEL_DESIGN_$(LEVEL)) $(RESET_X_RUN) $(LEVEL_DB).v)
+	$(call check,reset_x,DESIGN_JSON=$(LEVEL_DESIGN_$(LEVEL)) RESET_X_OUT=$(CHECKS_DIR)/reset_x $(RESET_X_RUN) $(LEVEL_DB).v)
 	@echo "checks: $$(( $$(date +%s) - $$(cat $(CHECKS_DIR)/start) )) s"
 	@test ! -f $(CHECKS_DIR)/failed || { echo "checks failed: $$(paste -sd ' ' $(CHECKS_DIR)/failed)"; exit 1; }
 
@@ -259,19 +259,21 @@ $(eval $(call eco_level,eco2))
 
 # The whole sign-off of every level, from the GDS on: the project's checks of each, then the
 # sign-off command on each even if a check failed, so that one run reports every miss, and a
-# verdict line per level at the end. SIGNOFF_FLAGS=--record renews each level's record of figures.
+# verdict line per level at the end. Levels run SIGNOFF_JOBS at a time, each with THREADS
+# threads on the cores in CORES (scripts/signoff_level.sh). SIGNOFF_FLAGS=--record renews
+# each level's figures in runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 SIGNOFF_LEVELS ?= vlsu vlsu_eco1 vlsu_eco2
+SIGNOFF_JOBS ?= 2
 signoff: $(FINAL_GDS) eco1 eco2
-	@rm -f build/signoff/verdicts.txt; status=0; \
+	@rm -f build/signoff/verdicts.txt
+	@status=0; echo $(SIGNOFF_LEVELS) | tr ' ' '\n' | \
+	 MAKE="$(MAKE)" CORES=$(CORES) THREADS=$(THREADS) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" \
+	   xargs -P $(SIGNOFF_JOBS) -n 1 sh scripts/signoff_level.sh || status=1; \
 	 for level in $(SIGNOFF_LEVELS); do \
-	   $(MAKE) --no-print-directory checks LEVEL=$$level || status=1; \
-	   $(PIN) signoff run signoff/$$level.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$$level \
-	     > build/signoff/$$level.log 2>&1 || status=1; \
-	   tail -n 30 build/signoff/$$level.log | grep -v '^SIGNOFF'; \
-	   grep '^SIGNOFF' build/signoff/$$level.log >> build/signoff/verdicts.txt || echo "SIGNOFF ERROR $$level: no verdict" >> build/signoff/verdicts.txt; \
-	   if [ $$level != vlsu ]; then python3 scripts/eco_moved.py build/signoff/$$level/report.json \
-	     $$(sed -n 's/^start *= *"\(.*\)"/\1/p' signoff/$$level.toml) || status=1; fi; \
+	   echo "== $$level"; grep -v '^SIGNOFF' build/signoff/$$level.log | grep -v '^        ' | tail -n 45; \
+	   grep '^SIGNOFF' build/signoff/$$level.log >> build/signoff/verdicts.txt || \
+	     echo "SIGNOFF ERROR $$level: no verdict" >> build/signoff/verdicts.txt; \
 	 done; \
 	 cat build/signoff/verdicts.txt; exit $$status
 
