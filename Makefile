@@ -259,16 +259,19 @@ $(eval $(call eco_level,eco2))
 
 # The whole sign-off of every level, from the GDS on: the project's checks of each, then the
 # sign-off command on each even if a check failed, so that one run reports every miss, and a
-# verdict line per level at the end. Levels run SIGNOFF_JOBS at a time, each with THREADS
-# threads on the cores in CORES (scripts/signoff_level.sh). SIGNOFF_FLAGS=--record renews
+# verdict line per level at the end. Levels run SIGNOFF_JOBS at a time, each with
+# SIGNOFF_THREADS threads on the cores in SIGNOFF_CORES (scripts/signoff_level.sh), while the
+# flow keeps its own thread count, so that its results repeat. SIGNOFF_FLAGS=--record renews
 # each level's figures in runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 SIGNOFF_LEVELS ?= vlsu vlsu_eco1 vlsu_eco2
 SIGNOFF_JOBS ?= 2
+SIGNOFF_CORES ?= $(CORES)
+SIGNOFF_THREADS ?= $(THREADS)
 signoff: $(FINAL_GDS) eco1 eco2
 	@rm -f build/signoff/verdicts.txt
 	@status=0; echo $(SIGNOFF_LEVELS) | tr ' ' '\n' | \
-	 MAKE="$(MAKE)" CORES=$(CORES) THREADS=$(THREADS) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" \
+	 MAKE="$(MAKE)" CORES=$(SIGNOFF_CORES) THREADS=$(SIGNOFF_THREADS) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" \
 	   xargs -P $(SIGNOFF_JOBS) -n 1 sh scripts/signoff_level.sh || status=1; \
 	 for level in $(SIGNOFF_LEVELS); do \
 	   echo "== $$level"; grep -v '^SIGNOFF' build/signoff/$$level.log | grep -v '^        ' | tail -n 45; \
