@@ -118,6 +118,26 @@ table and passes the op on.
 A table write is made only with ``table_write_ready`` high, and at most one
 op waits between the table write and the handoff.
 
+The ECO revisions add two outputs. Both are combinational from the extent's
+second stage and its registers, and ``vlsu_order`` registers what it takes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Signal
+     - Revisions
+     - Meaning
+   * - ``table_write_first_chunk``, ``table_write_last_chunk``
+     - ``vlsu_eco1``, ``vlsu_eco2``
+     - Bits 5:4 of the extent's first and last byte, 0 and 3 when it wraps;
+       written into the entry with the lines
+   * - ``store_wait_at``
+     - ``vlsu_eco2``
+     - Configuration bit 8 in force at each sequence number, indexed by its
+       low six bits; entry (n + 1) mod 64 is written as the op or packet n
+       leaves the stage, and all 64 and the current value reset to 0
+
 Ordering unit
 -------------
 
@@ -151,6 +171,12 @@ above, it has:
 
 An entry is free again once its in-flight flag has cleared and, for a store,
 its completion has been taken.
+
+In ``vlsu_eco1`` and ``vlsu_eco2`` the check also registers
+``sc_chk_addr[5:4]`` at C0 and copies it beside each group at C1, and each
+entry keeps its two end chunks. In ``vlsu_eco2`` a C1 register takes the
+access's kind and the value of ``store_wait_at`` at its ``vseq``, and the C2
+compare ORs a stall on any older load entry in flight into the verdict.
 
 Mirror
 ------
