@@ -48,9 +48,16 @@ except OSError as error:
 if count == 0:
     fail(f"no instances read from {start_def}")
 
-changed = figures["cells_moved"] + figures["cells_removed"]
+def value(name):
+    figure = figures[name]
+    return figure["value"] if isinstance(figure, dict) else figure
+
+
+moved = value("cells_moved")
+removed = value("cells_removed")
+changed = moved + removed
 share = 100.0 * changed / count
 verdict = "pass" if share <= LIMIT_PCT else "FAIL"
-print(f"ECO moves: {verdict}, {figures['cells_moved']} moved and {figures['cells_removed']} removed "
+print(f"ECO moves: {verdict}, {moved} moved and {removed} removed "
       f"of {count} instances ({share:.2f}%), limit {LIMIT_PCT}%")
 sys.exit(0 if verdict == "pass" else 1)
