@@ -152,8 +152,8 @@ module vlsu_line_buf
       assign access_second[8*w +: 8] = write_second[w] ? write_be[w] : 8'h00;
     end
 
-    // Two completions can need two pool entries, so a completing write waits for two.
-    assign write_ready = pool_count <= 5'(POOL - 2) || !(write_complete_a || write_complete_b);
+    // A completing write waits until the pool has an entry for each line it completes.
+    assign write_ready = 6'(pool_count) + 6'(write_complete_a) + 6'(write_complete_b) <= 6'(POOL);
     assign complete_count = fire ? {1'b0, write_complete_a} + {1'b0, write_complete_b} : 2'd0;
 
     // byte mask of the open line
