@@ -815,6 +815,12 @@ utilization and an aspect of 1.2, and the floorplan script no longer derives
 it from the netlist. After the freeze an RTL change needs a reason from a
 report, a review or a failing test.
 
+One change has come since, at commit ``2dead07``. A completing store line
+write waited while fewer than two byte masks were free, so the pool's 16th
+mask was never used, and the bench case of a strided store that needs all
+16 at once failed. The write now waits only until the pool has an entry for
+each line it completes. The base revision is the frozen RTL with this change.
+
 Revisions
 ---------
 
