@@ -22,31 +22,39 @@ global_route -start_incremental
 eco_trace_chains
 
 # New flops. The history and the current value sit with the ordering unit, which reads them
-# at C1. They take the ungated clock leaves there, a few on each, so that no leaf slows: a
-# first layout put them on the four leaves of the C0 address registers, which reached 142 ps
-# of clock slew at SS. The C1 register sits with C1's pointer test.
+# at C1. They take the ungated clock leaves nearest the check's C0 registers, each up to a
+# load its buffer drives sharply (14 flops on a BUFx4, 20 on a BUFx8, 26 on a larger one): a
+# first layout put 16 more on each of the four leaves of the C0 address registers, which
+# reached 142 ps of clock slew at SS. The C1 register sits with C1's pointer test.
+lassign [[eco_inst "u_order.c0_vseq\[0\]\$_DFF_P_"] getLocation] anchor_x anchor_y
 set leaves [dict create]
 foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]] || ![regexp {^u_(order|extent)\.} [$inst getName]]} continue
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
     set net [[$inst findITerm CLK] getNet]
     if {![string match clknet_leaf_*_clk [$net getName]] || [dict exists $leaves [$net getName]]} continue
-    set driver [[[$net getFirstOutput] getInst] getMaster]
+    set driver [[$net getFirstOutput] getInst]
+    set size [[$driver getMaster] getName]
+    set limit [expr {[string match BUFx4* $size] ? 14 : ([string match BUFx8* $size] ? 20 : 26)}]
+    lassign [$driver getLocation] x y
     set sibling [string map {\\[ [ \\] ]} [$inst getName]]
-    dict set leaves [$net getName] [list [expr {[string match BUFx4* [$driver getName]] ? 3 : 6}] $sibling]
+    dict set leaves [$net getName] [list [expr {abs($x - $anchor_x) + abs($y - $anchor_y)}] \
+        [expr {$limit - [llength [$net getITerms]] + 1}] $sibling]
 }
 set places {}
-dict for {name leaf} $leaves {
-    lassign $leaf room sibling
-    for {set count 0} {$count < $room} {incr count} { lappend places [list $count $sibling] }
+set used 0
+foreach leaf [lsort -integer -index 0 [dict values $leaves]] {
+    lassign $leaf distance room sibling
+    if {$room <= 0 || [llength $places] >= 65} continue
+    incr used
+    for {set count 0} {$count < $room && [llength $places] < 65} {incr count} { lappend places $sibling }
 }
-set places [lsort -integer -index 0 $places]
 if {[llength $places] < 65} { error "eco2: the ungated leaves have room for [llength $places] flops, not 65" }
-puts "eco2: [dict size $leaves] ungated clock leaves in the ordering and extent units"
+puts "eco2: bit 8's flops on the $used ungated leaves nearest the check"
 
 set flops {}
-lappend flops [eco_flop "u_extent.store_wait\$_DFFE_PP_" [lindex $places 0 1]]
+lappend flops [eco_flop "u_extent.store_wait\$_DFFE_PP_" [lindex $places 0]]
 for {set index 0} {$index < 64} {incr index} {
-    lappend flops [eco_flop "u_extent.store_wait_at\[$index\]\$_DFFE_PP_" [lindex $places [expr {$index + 1}] 1]]
+    lappend flops [eco_flop "u_extent.store_wait_at\[$index\]\$_DFFE_PP_" [lindex $places [expr {$index + 1}]]]
 }
 lappend flops [eco_flop "u_order.c1_store_wait\$_DFF_P_" "u_order.c1_ahead\$_DFF_P_"]
 

@@ -227,4 +227,13 @@ foreach channel [list $store_channel $load_channel] bottom [list $core_bottom $w
     $blockage setMaxDensity 50
 }
 
+# Under the east load column only the die's margin is free of the banks' obstruction on M2
+# and M4, so wires from cells in the lowest rows of the L2 region west to the register file
+# write pins and from the store banks squeeze through it. The first 10 um of the L2 region
+# beside the column are held to a third of the rows, so that such cells sit higher and their
+# wires cross the column on M6; without it one M4 edge of that margin overflowed by a track.
+set l2_left [expr {[dict get $column_x load_east] + $macro_width + $halo}]
+set blockage [odb::dbBlockage_create $block [dbu $l2_left] [dbu $core_bottom] [dbu [expr {$l2_left + 12.0}]] [dbu [expr {$core_bottom + 10.0}]]]
+$blockage setMaxDensity 30
+
 save_stage 1_floorplan
