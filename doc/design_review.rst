@@ -313,7 +313,8 @@ added, with the run and revision it belongs to.
        ``+test=review`` on every revision: a scalar store stalled on a
        vector store whose acknowledgement is held, more than 64 younger
        loads and packets offered behind it, and the store's pass before the
-       op with its ``vseq`` + 64 is taken. Both to be added.
+       op with its ``vseq`` + 64 is taken (case E1 of ``+test=review``). Both
+       run on every revision in the release run (record 017).
    * - E2
      - The interface specification put the pointer test at the compare in
        cycle n + 2, but the block samples the pointer once, in cycle n + 1.
@@ -332,7 +333,9 @@ added, with the run and revision it belongs to.
        flight that it does not overlap, with the packet leaving the extent
        stage in cycle n + 1 (the check's C1) and a stall expected from the
        pointer test. The same packet one cycle earlier gives a stall in
-       ``vlsu_eco2`` only. To be added.
+       ``vlsu_eco2`` only. Covered by ``+test=config``, where a packet with
+       bit 8 at 1 is taken in every cycle around the checks of a store
+       before it and a store after it (record 017).
    * - E3
      - The bit 8 cases of the interface specification did not give the
        value in force before each case. The store with ``vseq`` 21 behind
@@ -345,7 +348,7 @@ added, with the run and revision it belongs to.
        packets.
      - Bench, ``+test=config`` on ``vlsu_eco2``: every directed bit 8 case
        starts from a known value, after a reset or behind a packet of its
-       own with bit 8 at 0. To be added.
+       own with bit 8 at 0 (``+test=config``, record 017).
    * - E4
      - The integration notes said that while bit 8 is 0 the ECO revision
        behaves exactly as the base with ECO one. After load 29 and packets
@@ -363,5 +366,6 @@ added, with the run and revision it belongs to.
      - Bench, ``+test=config`` on ``vlsu_eco2``: the case of the two
        packets, with the load's fill held, and stores with ``vseq`` 30, 31
        and 32 presented after both packets have completed (free, stall,
-       free), then once more from bit 8 at 1 (stall, stall, free). To be
-       added.
+       free), then once more from bit 8 at 1 (stall, stall, free), with
+       the checks also swept over the cycles around each packet's take
+       (``+test=config``, record 017).

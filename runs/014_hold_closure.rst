@@ -103,10 +103,16 @@ At the global route, before its repair, the flow now leaves 4 port
 registers, 15 other data inputs and 150 scan links short of hold, and the
 routed stage found 138 ends short of its margin.
 
+The pool fix of ``2dead07`` and the density limit of ``2f49d0c`` changed the
+placement, and the release layout (record 017) has 855 scan links short of
+hold before the tree stage's repair, against 446, and 2,671 port registers.
+Its final database holds 5,094 hold buffers (412.0 um2) and fills 50.0% of
+the core, with sign-off's hold at +1.3 ps at FF in both modes.
+
 What limits utilization
 -----------------------
 
-The final database's 49.6% is made of the macros (15.7% of the core), the
+The final database's 49.6% (commit ``25fb94a``) is made of the macros (15.7% of the core), the
 14,820 scan flops (18.9%), the other logic (11.5%), taps (0.6%), the clock
 tree (0.6%), port buffers (0.6%), setup repair (0.7%) and hold buffers
 (1.0%). The synthesized cells and macros alone fill 46.0%, and the buffers
