@@ -12,7 +12,7 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 011,2026-12-20,4230bda,detailed route,0.0,0.0,7.6,0,0,9837.9,"netlist with vi_cmd_emul: 2 tracks of overflow in the margin under the east load column, 0 with the south end of the load channel free of the density limit; setup +106.3 ps after repair"
 012,2026-12-20,60c931f,sign-off,0.0,0.0,6.2,0,0,9837.9,"frozen RTL from a clean checkout: SIGNOFF PASS, 28 checks; ir 1.75% VDD 2.18% VSS; setup +113.1 ps; project checks pass but utilization 50.7% at the final database"
 013,2026-12-20,96528fd,hand-off views,,,,,,,"base revision by make views: LEF of 2085 pins; Liberty at SS, TT and FF with clk to l2_req_valid 592.6, 435.1 and 342.8 ps late, without derates; three SPEF of 65978 nets and 100.04 pF each"
-014,2026-12-20,25fb94a,sign-off (slack),0.0,0.0,-0.4,0,0,,"hold repair by delay per area and without padding of ends that meet hold: hold buffers 9458 to 3537, utilization 50.7% to 49.6%; one port register 0.4 ps short at FF, after which the last stage pads to 3 ps"
+014,2026-12-20,f6db6ca,sign-off (slack),0.0,0.0,-0.4,0,0,,"hold repair by delay per area and without padding of ends that meet hold: hold buffers 9458 to 3537, utilization 50.7% to 49.6%; one port register 0.4 ps short at FF, after which the last stage pads to 3 ps"
 015,2026-12-20,2f49d0c,ECO one,0.0,0.0,1.2,0,0,9900.3,"1806 cells added, 3 resized, 0 moved, 3314 nets routed again; SIGNOFF PASS (run 017); C2 +372.2 ps; utilization 50.9%"
 016,2026-12-20,2f49d0c,ECO two,0.0,0.0,1.4,0,0,9958.0,"469 cells added, 0 resized, 0 moved, 669 nets routed again; SIGNOFF PASS (run 017); C2 +332.8 ps; utilization 51.2%"
 017,2026-12-20,2f49d0c,sign-off,0.0,0.0,1.3,0,0,9637.7,"release run of all three levels from an empty build folder: SIGNOFF PASS vlsu (28), vlsu_eco1 (29), vlsu_eco2 (29); setup +83.3 ps; every project check passes but utilization (50.0%, 50.9%, 51.2%)"
