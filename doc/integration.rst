@@ -92,7 +92,7 @@ within the rest. The pin counts follow from the port widths.
    * - ``vi_``
      - North, above the command queue
      - M5, M7
-     - 129
+     - 131
      - 560
    * - ``clk``, ``rst_n``, ``scan_*``
      - North
@@ -167,9 +167,11 @@ database by ``make views VIEW_LEVEL=vlsu`` for the base and ``make views
 VIEW_LEVEL=vlsu_eco2`` for the ECO revision, into ``build/views/`` under the
 revision's name. Both revisions have the cell name ``vlsu``, the same file
 names, pins and outline, so the top takes the second stepping's block by
-pointing at the other folder. The views of the base have been built and read
-back (run record 013). The ECO revision's final database does not exist yet,
-so its views have not been built.
+pointing at the other folder. The views of the base were built and read
+back on a layout from before the release (run record 013). Those of the ECO
+revision were built on its release layout and read back in run record 019,
+which also read back in part the base's views of the release layout. The two
+revisions' LEF files are the same bytes.
 
 .. list-table::
    :header-rows: 1
@@ -195,7 +197,7 @@ so its views have not been built.
    * - LEF
      - ``vlsu.lef``
      - Each
-     - Placement and routing. Outline of 158.652 by 189.54 um, the 2,083
+     - Placement and routing. Outline of 158.652 by 189.54 um, the 2,085
        signal pins on M4 to M7, ``VDD`` and ``VSS`` as the M9 straps, and
        every layer that the block uses obstructed over the whole outline
      - Nothing
@@ -224,24 +226,28 @@ from the function constraints without the ``BUFx4_ASAP7_75t_R`` drivers at the
 pins, so that every arc starts at the block's own pin and the top's own driver
 adds to it once. An output arc counts from the ``clk`` pin and so includes the
 block's clock insertion, which the ``clk`` pin also gives as its own clock
-tree arcs (257 to 292 ps for a rising edge at SS with a sharp input slew). The
-arcs carry none of the block's derates. The late clock-to-output of
-``l2_req_valid`` at SS is 592.6 ps in the model against 622.1 ps in the
-block's own timing, which is the same path at 1.05 times. The top therefore
-derates the block like any cell, by 5% early and late. The minimum period of
-``clk`` is taken from the block's own worst slack and so does include its
-derates and uncertainty (1,142 ps at SS, from 107.9 ps of slack at 1.25 ns).
-Every output has a clock-to-output arc, and every input a setup and a hold arc
-except ``clk``, ``scan_en``, which function mode holds at 0, and the 11 input
-bits that the block does not read (``sc_chk_addr[5:0]``, ``sc_chk_size`` and
-``sc_sb_alloc_addr[2:0]``). No model is written for scan shift. Shift is timed
-flat, with the netlist, the SPEF and the shift constraints.
+tree arcs (245 to 280 ps for a rising edge at SS with a sharp input slew in
+the ECO revision, run record 019). The arcs carry none of the block's
+derates. The late clock-to-output of ``l2_req_valid`` at SS is 550.8 ps in
+the ECO revision's model against 578.2 ps in the block's own timing, which is
+the same path at 1.05 times. The top therefore derates the block like any
+cell, by 5% early and late. The minimum period of ``clk`` is taken from the
+block's own worst slack and so does include its derates and uncertainty
+(1,177 ps at SS in the ECO revision, from 72.9 ps of slack at 1.25 ns).
+Every output has a clock-to-output arc, and every input a setup and a hold
+arc except ``clk``, ``scan_en``, which function mode holds at 0, and the
+input bits that the block does not read. These are ``sc_chk_addr[5:0]``,
+``sc_chk_size`` and ``sc_sb_alloc_addr[2:0]`` in the base. The ECO revision
+reads ``sc_chk_addr[5:4]``, so it has arcs on those two bits as well. No
+model is written for scan shift. Shift is timed flat, with the netlist, the
+SPEF and the shift constraints.
 
 The kit has one set of extraction rules, which the flow and sign-off use at
-every corner, so the three SPEF files hold the same extraction (65,978 nets,
-100.04 pF in all). The corners differ only in the cell libraries that the top
-reads beside them. The 51 nets that have a driver and no load, spare carry
-outputs of full adders, have no entry.
+every corner, so the three SPEF files hold the same extraction (61,363 nets,
+98.02 pF in all in the ECO revision). The corners differ only in the cell
+libraries that the top reads beside them. The nets that have a driver and no
+load, spare carry outputs of full adders (54 in the ECO revision), have no
+entry.
 
 The function and shift constraints source the common file from their own
 folder, and sign-off's SDC helper by its installed path. The helper counts
@@ -256,5 +262,6 @@ bank is an estimate. Every bank pin is registered inside the block. No input
 port reaches a bank and no bank reaches an output port through logic, so the
 port arcs of the models are true slow, typical and fast figures, and the
 bank paths stay inside the block, where its own sign-off judges them. At SS
-the block's worst internal path, which sets the minimum period, runs between
-two registers of the line generator and through no bank.
+the ECO revision's worst internal path, which sets the minimum period, runs
+from a register of the extent unit to one of the line generator and through
+no bank.
