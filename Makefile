@@ -308,25 +308,43 @@ eqcheck-%:
 early: $(PLACED_DEF)
 	$(EARLY_RUN) $(PLACED_DEF)
 
-# continuous integration: sign-off's design, bench, mutant and coverage checks, then the flow
-# to detailed placement with the floorplan, equivalence and early checks on its results. The
-# ECO levels run beside the flow on cores of their own: lock, design and bench on the patched
-# RTL, and the early checks on each level's synthesized netlist.
-ECO_CORES ?= 8-14
-ECO_THREADS ?= 7
+# Continuous integration, in three lanes on cores of their own. The base's function checks take
+# longest, since the mutants are made, built and run after the bench, so they start at once;
+# beside them each ECO level's lock, design and bench checks run. The flow to detailed
+# placement with its floorplan, equivalence and early checks, and the early checks of the ECO
+# levels on their synthesized netlists, follow on the cores that those benches free.
+.PHONY: ci ci-function ci-flow
 ci:
-	$(SIGNOFF_RUN) --only lock,design,bench,mutants,coverage --out build/signoff/ci
-	@mkdir -p build; { $(MAKE) --no-print-directory ci-eco CORES=$(ECO_CORES) THREADS=$(ECO_THREADS) > build/ci_eco.log 2>&1; \
-	   echo $$? > build/ci_eco.status; } & \
-	 $(MAKE) --no-print-directory place check-floorplan eqcheck early; status=$$?; wait; \
-	 cat build/ci_eco.log; test $$status = 0 && test "$$(cat build/ci_eco.status)" = 0
+	@mkdir -p build/ci; rm -f build/ci/*.status
+	@lane() { name=$$1; shift; "$$@" > build/ci/$$name.log 2>&1; echo $$? > build/ci/$$name.status; }; \
+	 lane function $(MAKE) --no-print-directory ci-function CORES=0-7 THREADS=8 & \
+	 lane eco1 $(MAKE) --no-print-directory ci-bench-vlsu_eco1 ci-flow CORES=8-11 THREADS=4 & \
+	 lane eco2 $(MAKE) --no-print-directory ci-bench-vlsu_eco2 ci-early-vlsu_eco1 ci-early-vlsu_eco2 CORES=12-14 THREADS=3 & \
+	 wait; status=0; \
+	 for name in function eco1 eco2; do \
+	   echo "== lane $$name: exit $$(cat build/ci/$$name.status)"; grep -v '^        ' build/ci/$$name.log; \
+	   test "$$(cat build/ci/$$name.status)" = 0 || status=1; \
+	 done; exit $$status
 
-.PHONY: ci-eco
-ci-eco: build/eco1/synth/vlsu.v build/eco2/synth/vlsu.v
-	for level in eco1 eco2; do \
-	  $(PIN) signoff run signoff/vlsu_$$level.toml --only lock,design,bench -j $(THREADS) --out build/signoff/ci_$$level || exit 1; \
-	  $(PIN) signoff run signoff/vlsu_$$level.toml -j $(THREADS) --early build/$$level/synth/vlsu.v || exit 1; \
-	done
+ci-function:
+	$(SIGNOFF_RUN) --only lock,design,bench,mutants,coverage --out build/signoff/ci
+
+ci-flow: place check-floorplan eqcheck early
+
+# One level's lock, design and bench checks, and its early checks on the synthesized netlist:
+# make ci-bench-vlsu_eco1, ci-early-vlsu_eco1 (vlsu_eco1 or vlsu_eco2)
+CI_DESIGN_vlsu_eco1 := build/eco1/design.json
+CI_DESIGN_vlsu_eco2 := build/eco2/design.json
+CI_NETLIST_vlsu_eco1 := build/eco1/synth/vlsu.v
+CI_NETLIST_vlsu_eco2 := build/eco2/synth/vlsu.v
+ci-bench-%:
+	@test -n "$(CI_DESIGN_$*)" || { echo "ci: no level $*"; exit 1; }
+	$(MAKE) --no-print-directory $(CI_DESIGN_$*)
+	$(PIN) signoff run signoff/$*.toml --only lock,design,bench -j $(THREADS) --out build/signoff/ci_$*
+ci-early-%:
+	@test -n "$(CI_NETLIST_$*)" || { echo "ci: no level $*"; exit 1; }
+	$(MAKE) --no-print-directory $(CI_NETLIST_$*)
+	$(PIN) signoff run signoff/$*.toml -j $(THREADS) --out build/signoff/$*.early --early $(CI_NETLIST_$*)
 
 clean:
 	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(STAMPS) build/eqcheck build/signoff
