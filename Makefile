@@ -189,7 +189,7 @@ endef
 checks:
 	@test -n "$(LEVEL_DB)" || { echo "checks: LEVEL is vlsu, vlsu_eco1 or vlsu_eco2, not '$(LEVEL)'"; exit 1; }
 	@mkdir -p $(CHECKS_DIR); rm -f $(CHECKS_DIR)/failed; date +%s > $(CHECKS_DIR)/start; echo "checks of $(LEVEL)"
-	$(call check,floorplan,CHECK_DB=$(FINAL_DB) $(PNR_RUN) scripts/check_floorplan.tcl)
+	$(call check,floorplan,CHECK_DB=$(FINAL_DB) CHECK_STAGE=final $(PNR_RUN) scripts/check_floorplan.tcl)
 	$(call check,slvt,CHECK_DB=$(FINAL_DB) $(PNR_RUN) scripts/check_slvt.tcl)
 	$(call check,clock_SS,CHECK_DB=$(FINAL_DB) CLOCK_CORNER=SS CLOCK_OUT=$(CHECKS_DIR) $(PNR_RUN) scripts/clock_report.tcl)
 	$(call check,clock_TT,CHECK_DB=$(FINAL_DB) CLOCK_CORNER=TT CLOCK_OUT=$(CHECKS_DIR) $(PNR_RUN) scripts/clock_report.tcl)

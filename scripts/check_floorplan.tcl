@@ -1,4 +1,4 @@
-# Floorplan, outline and scan targets of a placed or final database (make check-floorplan, make checks); it failed as it should on build/bad/6_detail_place.odb, a copy with one bank set to R0 (read_db, setOrient R0, write_db), on build/checks/bad/12_final_si.odb, a copy with one flop's SI moved to another chain, and against a frozen outline of 155 x 187 um.
+# Floorplan, outline and scan targets of a placed or final database (make check-floorplan, make checks); it failed as it should on build/bad/6_detail_place.odb, a copy with one bank set to R0 (read_db, setOrient R0, write_db), on build/checks/bad/12_final_si.odb, a copy with one flop's SI moved to another chain, and against a frozen outline of 155 x 187 um; with CHECK_STAGE=final, fill-classes failed on build/checks/bad/12_final_fill_none.odb, a copy with one hold buffer renamed spare1, and on build/checks/bad/12_final_fill_two.odb, a copy with one flop renamed eco1_probe (rename, write_db), and the check stopped on 6_detail_place.odb, which has no routes.
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -27,7 +27,105 @@ foreach inst [$block getInsts] {
     if {[$master isBlock]} { lappend macros $inst }
 }
 set utilization [expr {100.0 * $area / ($core_width * $core_height)}]
-judge utilization [expr {abs($utilization - 46.0) <= 3.0}] [format "%.1f%% of the core, target 46 +- 3" $utilization]
+
+# The final database adds the tree, the repairs and each ECO's logic to an outline that stays
+# frozen, so there the fill is a result of the flow: it is printed by class and not held to
+# the band, which the floorplan and the placed database keep.
+set final [expr {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) eq "final"}]
+if {!$final} {
+    judge utilization [expr {abs($utilization - 46.0) <= 3.0}] [format "%.1f%% of the core, target 46 +- 3" $utilization]
+}
+
+# fill classes of the final database, from the names that synthesis and the flow give and
+# the nets on each cell's pins
+proc drives_clock {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { return 1 }
+    }
+    return 0
+}
+proc on_port {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getBTerms]]} { return 1 }
+    }
+    return 0
+}
+
+# Setup repair holds every buffer that the timing-driven placement and the later setup, slew
+# and load repairs add, with the tie cells that repair copies, which take their load's name.
+# An ECO's flops keep their register's name but drive a net named after themselves
+# (flow/eco_common.tcl).
+proc fill_classes {inst} {
+    set master [$inst getMaster]
+    set cell [$master getName]
+    set name [$inst getName]
+    set flop [string match SDFH* $cell]
+    set eco_flop 0
+    if {$flop} {
+        set output [[$inst findITerm QN] getNet]
+        set eco_flop [expr {$output ne "NULL" && [$output getName] eq "${name}_QN"}]
+    }
+    set classes {}
+    if {[$master isBlock]} { lappend classes macros }
+    if {$flop && !$eco_flop} { lappend classes "scan flops" }
+    if {[regexp {^_\d+_$} $name] || ([string match ICG* $cell] && [string match *.u_cell $name])} {
+        lappend classes "other synthesized logic"
+    }
+    if {[$master getType] eq "CORE_WELLTAP"} { lappend classes taps }
+    if {[regexp {^clkbuf_|_clock_buffer$} $name] && [drives_clock $inst]} { lappend classes "clock tree" }
+    if {[regexp {^(input|output)\d+$} $name] && [on_port $inst]} { lappend classes "port buffers" }
+    if {[regexp {^(rebuffer|load_slew|wire)\d+$} $name] || ([string match CORE_TIE* [$master getType]] && [regexp {_\d+$} $name])} {
+        lappend classes "setup repair"
+    }
+    if {[regexp {^hold\d+$} $name]} { lappend classes "hold buffers" }
+    if {[regexp {^eco\d+_} $name] || $eco_flop} { lappend classes "ECO logic" }
+    return $classes
+}
+
+if {$final} {
+    set wired 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} { incr wired }
+    }
+    if {!$wired} { error "floorplan check: CHECK_STAGE is final, but $::env(CHECK_DB) has no routed signal net" }
+    puts [format "%-5s %-28s %s" note utilization \
+        [format "%.1f%% of the core at the final database, not judged: 46 +- 3 holds at the floorplan and placement" $utilization]]
+
+    set class_names {macros "scan flops" "other synthesized logic" taps "clock tree" "port buffers" "setup repair" "hold buffers" "ECO logic"}
+    foreach class $class_names {
+        dict set class_cells $class 0
+        dict set class_area $class 0.0
+    }
+    set fillers 0
+    set unclaimed {}
+    set doubled {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] eq "CORE_SPACER"} { incr fillers; continue }
+        set classes [fill_classes $inst]
+        if {[llength $classes] == 0} { lappend unclaimed [$inst getName]; continue }
+        if {[llength $classes] > 1} { lappend doubled "[$inst getName] ([join $classes {, }])"; continue }
+        set class [lindex $classes 0]
+        dict incr class_cells $class
+        dict set class_area $class [expr {[dict get $class_area $class] + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+    set core_area [expr {$core_width * $core_height}]
+    set classed 0
+    set class_total 0.0
+    foreach class $class_names {
+        set class_um2 [dict get $class_area $class]
+        incr classed [dict get $class_cells $class]
+        set class_total [expr {$class_total + $class_um2}]
+        set share [expr {100.0 * $class_um2 / $core_area}]
+        puts [format "%-5s %-28s %6d cells %9.1f um2 %5.1f%%" fill $class [dict get $class_cells $class] $class_um2 $share]
+        lappend shares [format "%s %.1f" $class $share]
+    }
+    puts [format "%-5s %-28s %6d cells %9.1f um2 %5.1f%%, %d fillers not counted" fill total $classed $class_total \
+        [expr {100.0 * $class_total / $core_area}] $fillers]
+    set strays [concat $unclaimed $doubled]
+    judge fill-classes [expr {![llength $strays]}] \
+        "$classed cells in [llength $class_names] classes, [llength $unclaimed] in none, [llength $doubled] in two or more[expr {[llength $strays] ? ", such as [lindex $strays 0]" : ""}]"
+}
 
 # aspect: the core and the die are 1.2 times as tall as they are wide
 set die_width [um [$die dx]]
@@ -257,5 +355,6 @@ if {[llength $failures]} {
     puts "floorplan check: [llength $failures] failed$open: [join $failures {; }]"
     exit 1
 }
-puts [format "floorplan check: all passed$open; utilization %.1f%%, %s, chains of %d to %d flops" \
-    $utilization $outline [tcl::mathfunc::min {*}$lengths] [tcl::mathfunc::max {*}$lengths]]
+set fill_note [expr {$final ? " at the final database, not judged ([join $shares {, }])" : ""}]
+puts [format "floorplan check: all passed$open; utilization %.1f%%%s, %s, chains of %d to %d flops" \
+    $utilization $fill_note $outline [tcl::mathfunc::min {*}$lengths] [tcl::mathfunc::max {*}$lengths]]
