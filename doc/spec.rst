@@ -489,18 +489,83 @@ and 256-bit data registers, their skid buffers and the crossbar stages. At
 0.29 um2 for a ``DFFHQNx1`` that is about 2,900 um2, and the other 40,000
 cells at an average of 0.115 um2 add about 4,600 um2, for about 7,500 um2
 after synthesis. Scan replaces each flop with an ``SDFHx1`` of 0.36 um2, which
-adds about 730 um2, and we allow about 800 um2 for the clock tree, the clock
-gates, hold buffers and repair. That gives about 9,000 um2 of cells. The 16
-macros take 16 x 8.36 x 33.6 = 4,494 um2.
+adds about 730 um2. The 16 macros take 16 x 8.36 x 33.6 = 4,494 um2.
 
-At 46% utilization the core needs (9,000 + 4,494) / 0.46 = 29,300 um2. The
-low utilization is on purpose and leaves room for the crossbar wiring. A
-rectangle of that area at 1.2 to 1, taller than wide, is 156 um wide and
-188 um tall. We take 155 by 187 um (28,985 um2, 46.6%) to let the regions
-below fall on the widths of the macro columns and channels. Outside the
-macros the rows are 9,000 / 24,491 = 37% full. The outline is set from the
-first synthesis and frozen at RTL freeze, and the positions below scale with
-it.
+The outline is sized so that the synthesized cells, each flop at the area of
+its scan twin, and the macros fill 46% of a core 1.2 times as tall as it is
+wide. The low utilization is on purpose and leaves room for the crossbar
+wiring. Nothing in the 46% is kept for what the layout adds after synthesis:
+the taps, the port buffers, the clock tree, setup and hold repair, and each
+ECO's logic fill the core beyond it. The planned outline of 155 by 187 um
+and the regions below came from an estimate that also counted about 800 um2
+for the clock tree, the clock gates, hold buffers and repair inside the 46%,
+or (9,000 + 4,494) / 0.46 = 29,300 um2, and the positions below scale with
+the outline.
+
+The outline was set from the first synthesis and frozen at RTL freeze, with a
+core of 154.332 by 185.220 um (28,585.4 um2) inside a margin of eight rows
+and a die of 158.652 by 189.540 um. The frozen netlist filled it to 46.0%
+(run record 012). The netlist of the release, with the mask pool fix, fills
+45.9% (8,638.3 um2 of cells and 4,494.3 um2 of macros at the floorplan
+stage, run record 018). The taps, the port buffers and the repair during
+placement take the placed database to 47.9% (run record 018), and this is
+the database that the floorplan check holds to 46 +- 3.
+
+The final databases fill 50.0%, 50.9% and 51.2% of the core (run record
+017). The floorplan check measures their make-up by class (run record 018),
+in um2 and in percent of the core:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Class
+     - Base
+     - ECO one
+     - ECO revision
+   * - Macros
+     - 4,494.3 (15.7%)
+     - 4,494.3 (15.7%)
+     - 4,494.3 (15.7%)
+   * - Scan flops
+     - 5,404.3 (18.9%)
+     - 5,404.3 (18.9%)
+     - 5,404.3 (18.9%)
+   * - Other synthesized logic
+     - 3,269.0 (11.4%)
+     - 3,269.0 (11.4%)
+     - 3,269.0 (11.4%)
+   * - Taps
+     - 169.2 (0.6%)
+     - 169.2 (0.6%)
+     - 169.2 (0.6%)
+   * - Clock tree
+     - 169.5 (0.6%)
+     - 169.5 (0.6%)
+     - 169.5 (0.6%)
+   * - Port buffers
+     - 157.2 (0.5%)
+     - 157.2 (0.5%)
+     - 157.2 (0.5%)
+   * - Setup repair
+     - 225.8 (0.8%)
+     - 225.9 (0.8%)
+     - 226.0 (0.8%)
+   * - Hold buffers
+     - 412.0 (1.4%)
+     - 412.3 (1.4%)
+     - 414.0 (1.4%)
+   * - ECO logic
+     - 0
+     - 262.2 (0.9%)
+     - 318.0 (1.1%)
+   * - Total
+     - 14,301.3 (50.0%)
+     - 14,563.9 (50.9%)
+     - 14,621.6 (51.2%)
+
+Routing closes at this fill. At every level the global route ends with no
+overflow and the detailed route leaves no DRC marker (run record 017).
 
 Regions
 ~~~~~~~
