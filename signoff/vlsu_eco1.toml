@@ -39,6 +39,9 @@ reason = "chunk-granular ordering checks; the byte enables carry a store's posit
 [frozen]
 start = "build/pnr/12_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+# M8 and M9 carry only the grid, and the V7 and V8 cuts only join its straps to M7 and to
+# each other, since signals stop at M7, so no shape on them may change.
+layers = ["V7", "M8", "V8", "M9"]
 # ECO one's 74 new flops (the check's chunk at C0 and C1, and each entry's end chunks) are
 # sinks that the tree did not have. Each hangs on the clock net of a flop of its own group,
 # and no clock cell is added or moved.
