@@ -196,6 +196,7 @@ checks:
 	$(call check,clock_FF,CHECK_DB=$(FINAL_DB) CLOCK_CORNER=FF CLOCK_OUT=$(CHECKS_DIR) $(PNR_RUN) scripts/clock_report.tcl)
 	$(call check,scan_shift,$(SCAN_FILES) $(PNR_RUN) scripts/scan_chains.tcl && $(SCAN_FILES) THREADS=$(THREADS) $(PIN) sh scripts/scan_shift.sh)
 	$(call check,reset_x,DESIGN_JSON=$(LEVEL_DESIGN_$(LEVEL)) RESET_X_OUT=$(CHECKS_DIR)/reset_x $(RESET_X_RUN) $(LEVEL_DB).v)
+	$(if $(filter vlsu_eco1 vlsu_eco2,$(LEVEL)),$(call check,grid_frozen,$(PIN) python3 scripts/check_grid_frozen.py signoff/$(LEVEL).toml))
 	@echo "checks: $$(( $$(date +%s) - $$(cat $(CHECKS_DIR)/start) )) s"
 	@test ! -f $(CHECKS_DIR)/failed || { echo "checks failed: $$(paste -sd ' ' $(CHECKS_DIR)/failed)"; exit 1; }
 
