@@ -16,3 +16,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 015,2026-12-20,2f49d0c,ECO one,0.0,0.0,1.2,0,0,9900.3,"1806 cells added, 3 resized, 0 moved, 3314 nets routed again; SIGNOFF PASS (run 017); C2 +372.2 ps; utilization 50.9%"
 016,2026-12-20,2f49d0c,ECO two,0.0,0.0,1.4,0,0,9958.0,"469 cells added, 0 resized, 0 moved, 669 nets routed again; SIGNOFF PASS (run 017); C2 +332.8 ps; utilization 51.2%"
 017,2026-12-20,2f49d0c,sign-off,0.0,0.0,1.3,0,0,9637.7,"release run of all three levels from an empty build folder: SIGNOFF PASS vlsu (28), vlsu_eco1 (29), vlsu_eco2 (29); setup +83.3 ps; every project check passes but utilization (50.0%, 50.9%, 51.2%)"
+018,2026-12-20,1e6a71a,checks,,,,,,,"make checks on the release build of 2f49d0c: every check passes at all three levels; final fill by class, not judged, 50.0% / 50.9% / 51.2% (hold buffers 1.4%, ECO logic 0.9% and 1.1%); placed 47.9% within 46 +- 3; VDD and VSS unchanged at both ECO levels"
