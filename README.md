@@ -128,4 +128,4 @@ records and, for 1.0, one bench case.
 | Release | Commit | Release run | Contents |
 |---|---|---|---|
 | 1.0 | `5ea670b` | 017, at `2f49d0c` | The base, ECO one and the ECO revision, signed off at every level, with the final fill listed open |
-| 1.1 | `e9d2cd6` | 020, at `e9d2cd6` | The final fill measured by class, with the utilization target held at the floorplan and the placed database; M8 and M9 held in the ECO levels' frozen tables, and their supply wiring compared with the level below; the ECO revision's hand-off views on its release layout (019); CI in lanes on cores of their own |
+| 1.1 | `35fbb27` | 020, at `e9d2cd6` | The final fill measured by class, with the utilization target held at the floorplan and the placed database; M8 and M9 held in the ECO levels' frozen tables, and their supply wiring compared with the level below; the ECO revision's hand-off views on its release layout (019); CI in lanes on cores of their own |
