@@ -2,7 +2,9 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 set lef_dir $platform/lef
-set pnr_dir build/pnr
+# A speed grade gives its own layout folder and functional constraints.
+set pnr_dir [expr {[info exists ::env(PNR_DIR)] ? $::env(PNR_DIR) : "build/pnr"}]
+set func_sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/vlsu_func.sdc"}]
 file mkdir $pnr_dir/reports
 set_thread_count $::env(THREADS)
 
@@ -53,11 +55,11 @@ proc set_layers {} {
     set_routing_layers -signal M2-M7 -clock M4-M7
 }
 
-proc load_stage {name {corners SS} {sdc constraints/vlsu_func.sdc}} {
-    global pnr_dir
+proc load_stage {name {corners SS} {sdc ""}} {
+    global pnr_dir func_sdc
     read_views $corners
     read_db $pnr_dir/$name.odb
-    read_sdc $sdc
+    read_sdc [expr {$sdc eq "" ? $func_sdc : $sdc}]
     set_cell_rules
     set_wire_values
     set_layers

@@ -45,7 +45,7 @@ detailed_placement
 # Port budgets follow the tree: the constraints are read again with the tree built, so that
 # every port delay counts from the register nearest the mean arrival.
 set ::clock_tree_built 1
-read_sdc constraints/vlsu_func.sdc
+read_sdc $func_sdc
 estimate_parasitics -placement
 report_clock_skew
 report_clock_latency

@@ -1,9 +1,9 @@
 # Floorplan of the vlsu block.
 source flow/common.tcl
 read_views
-read_verilog build/synth/vlsu.v
+read_verilog [expr {[info exists ::env(SYNTH_NETLIST)] ? $::env(SYNTH_NETLIST) : "build/synth/vlsu.v"}]
 link_design vlsu
-read_sdc constraints/vlsu_func.sdc
+read_sdc $func_sdc
 set_cell_rules
 set_wire_values
 
@@ -203,13 +203,46 @@ set store_channel [list [expr {[dict get $column_x store_west] + $macro_width}] 
 set load_channel [list [expr {[dict get $column_x load_west] + $macro_width}] [dict get $column_x load_east]]
 proc span {range} { format %.3f-%.3f {*}$range }
 
-set_io_pin_constraint -region left:[span [list $banks_top $die_top]] -pin_names [get_ports sc_*]
-set_io_pin_constraint -region top:[span [list $control_left $die_right]] -pin_names [get_ports vi_*]
-set_io_pin_constraint -region top:[span [list 0 $control_left]] -pin_names [get_ports {clk rst_n scan_*}]
-set_io_pin_constraint -region bottom:[span $load_channel] -pin_names [get_ports rf_wr_*]
-set_io_pin_constraint -region bottom:[span $store_channel] -pin_names [get_ports {rf_rd_* rf_rsp_*}]
-set_io_pin_constraint -region right:* -pin_names [get_ports l2_*]
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7}
+# A speed grade takes the base's pins exactly as they stand (FROZEN_PINS, the list that the
+# base's floorplan writes below), since the pin placer follows the netlist and would order
+# them anew.
+if {[info exists ::env(FROZEN_PINS)]} {
+    set file [open $::env(FROZEN_PINS)]
+    set placed 0
+    foreach line [split [string trim [read $file]] \n] {
+        lassign $line name layer x0 y0 x1 y1
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL" || [llength [$bterm getBPins]]} { error "floorplan: frozen pin $name is not a port, or is placed twice" }
+        set pin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $pin [[ord::get_db_tech] findLayer $layer] $x0 $y0 $x1 $y1
+        $pin setPlacementStatus PLACED
+        incr placed
+    }
+    close $file
+    foreach bterm [$block getBTerms] {
+        if {![llength [$bterm getBPins]] && [[$bterm getNet] getSigType] ni {POWER GROUND}} { error "floorplan: port [$bterm getName] has no frozen pin" }
+    }
+    puts "floorplan: $placed pins taken from $::env(FROZEN_PINS)"
+} else {
+    set_io_pin_constraint -region left:[span [list $banks_top $die_top]] -pin_names [get_ports sc_*]
+    set_io_pin_constraint -region top:[span [list $control_left $die_right]] -pin_names [get_ports vi_*]
+    set_io_pin_constraint -region top:[span [list 0 $control_left]] -pin_names [get_ports {clk rst_n scan_*}]
+    set_io_pin_constraint -region bottom:[span $load_channel] -pin_names [get_ports rf_wr_*]
+    set_io_pin_constraint -region bottom:[span $store_channel] -pin_names [get_ports {rf_rd_* rf_rsp_*}]
+    set_io_pin_constraint -region right:* -pin_names [get_ports l2_*]
+    place_pins -hor_layers {M4 M6} -ver_layers {M5 M7}
+}
+
+# pin list: name, layer and box in database units
+set file [open $pnr_dir/1_pins.txt w]
+foreach bterm [$block getBTerms] {
+    foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+            puts $file [list [$bterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+}
+close $file
 
 # Taps in every row; rows are cut around the macros by the halo.
 tapcell -distance 20 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
