@@ -40,3 +40,11 @@ VIEWS_RUN = THREADS=$(THREADS) $(PIN) laypnr -exit
 
 # an ECO's added logic: gatesyn with tools/eco_logic.tcl, top, source and netlist from the Makefile
 ECO_LOGIC_RUN = THREADS=$(THREADS) $(PIN) gatesyn tools/eco_logic.tcl
+
+# synthesis of the 900 MHz grade: gatesyn with tools/synth.tcl on the grade's own copy of the RTL
+GRADE_SYNTH_RUN = RTL_FILES="$(GRADE_RTL_FILES)" SYNTH_SDC=$(GRADE_SDC) SYNTH_DIR=$(GRADE_DIR)/synth THREADS=$(THREADS) $(PIN) gatesyn tools/synth.tcl
+
+# layout of the grade: the base's stage scripts on the grade's folder, netlist and constraints,
+# with the base's pins
+GRADE_PNR_RUN = PNR_DIR=$(GRADE_DIR)/pnr SYNTH_NETLIST=$(GRADE_DIR)/synth/vlsu.v FUNC_SDC=$(GRADE_SDC) \
+	FROZEN_PINS=$(PNR_DIR)/1_pins.txt $(PNR_RUN)
