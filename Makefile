@@ -9,7 +9,7 @@ SYNTH_DIR := build/synth
 PNR_DIR := build/pnr
 STAMPS := build/stamps
 FUNC_SDC := constraints/vlsu_func.sdc
-SDC_FILES := $(filter-out constraints/vlsu_eco_logic.sdc,$(wildcard constraints/*.sdc))
+SDC_FILES := constraints/vlsu_common.sdc constraints/vlsu_func.sdc constraints/vlsu_shift.sdc
 
 # RTL in order, from the integration file
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
@@ -64,6 +64,7 @@ $(PNR_DIR)/$(1).odb: $(STAMPS)/$(1).hash
 	@echo "$(1): $$$$(( $$$$(date +%s) - $$$$(cat $(PNR_DIR)/$(1).start) )) s" 
 endef
 $(eval $(call pnr_stage,1_floorplan,floorplan,$(NETLIST)))
+$(PNR_DIR)/1_pins.txt: $(PNR_DIR)/1_floorplan.odb
 $(eval $(call pnr_stage,2_pdn,pdn,$(PNR_DIR)/1_floorplan.odb))
 $(eval $(call pnr_stage,3_scan_swap,scan_swap,$(PNR_DIR)/2_pdn.odb))
 $(eval $(call pnr_stage,4_global_place,global_place,$(PNR_DIR)/3_scan_swap.odb))
@@ -257,6 +258,86 @@ endef
 $(eval $(call eco_level,eco1))
 $(eval $(call eco_level,eco2))
 
+# 900 MHz speed grade (vlsu_900): the ECO revision's RTL implemented afresh at 1.111 ns with
+# the base's stage scripts, so the floorplan, pins, grid and clock plan are the base's. Its
+# synthesis and layout live in build/vlsu_900; the base's stages and results stay as they are.
+GRADE_DIR := build/vlsu_900
+GRADE_PNR := $(GRADE_DIR)/pnr
+GRADE_SDC := constraints/vlsu_900_func.sdc
+GRADE_CONSTRAINTS := $(SDC_FILES) $(GRADE_SDC)
+GRADE_RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(GRADE_DIR)/design.json 2>/dev/null)
+
+$(STAMPS)/vlsu_900_rtl.hash: FORCE
+	$(call stamp,vlsu_900_rtl,$(RTL_FILES) $(wildcard eco/*.patch) scripts/eco_rtl.sh design.json,eco_rtl)
+$(GRADE_DIR)/design.json: $(STAMPS)/vlsu_900_rtl.hash
+	sh scripts/eco_rtl.sh vlsu_900
+
+$(STAMPS)/vlsu_900_synth.hash: $(GRADE_DIR)/design.json FORCE
+	$(call stamp,vlsu_900_synth,$(GRADE_DIR)/design.json $(GRADE_DIR)/rtl/*.sv tools/synth.tcl $(GRADE_CONSTRAINTS),$(GRADE_SYNTH_RUN))
+$(GRADE_DIR)/synth/vlsu.v: $(STAMPS)/vlsu_900_synth.hash
+	@mkdir -p $(GRADE_DIR)/synth
+	@date +%s > $(GRADE_DIR)/synth/start
+	$(GRADE_SYNTH_RUN) > $(GRADE_DIR)/synth.log 2>&1 || { tail -20 $(GRADE_DIR)/synth.log; exit 1; }
+	@echo "vlsu_900 synth: $$(( $$(date +%s) - $$(cat $(GRADE_DIR)/synth/start) )) s"
+	@cat $(GRADE_DIR)/synth/summary.txt
+
+# $(call grade_stage,NUMBER_NAME,SCRIPT,INPUT)
+define grade_stage
+$(STAMPS)/vlsu_900_$(1).hash: $(3) FORCE
+	$$(call stamp,vlsu_900_$(1),flow/$(2).tcl flow/common.tcl $(GRADE_CONSTRAINTS) $(3),$$(GRADE_PNR_RUN))
+$(GRADE_PNR)/$(1).odb: $(STAMPS)/vlsu_900_$(1).hash
+	@mkdir -p $(GRADE_PNR)
+	@date +%s > $(GRADE_PNR)/$(1).start
+	$$(GRADE_PNR_RUN) flow/$(2).tcl > $(GRADE_PNR)/$(1).log 2>&1 || { tail -20 $(GRADE_PNR)/$(1).log; exit 1; }
+	@echo "vlsu_900 $(1): $$$$(( $$$$(date +%s) - $$$$(cat $(GRADE_PNR)/$(1).start) )) s"
+endef
+$(eval $(call grade_stage,1_floorplan,floorplan,$(GRADE_DIR)/synth/vlsu.v $(PNR_DIR)/1_pins.txt))
+$(eval $(call grade_stage,2_pdn,pdn,$(GRADE_PNR)/1_floorplan.odb))
+$(eval $(call grade_stage,3_scan_swap,scan_swap,$(GRADE_PNR)/2_pdn.odb))
+$(eval $(call grade_stage,4_global_place,global_place,$(GRADE_PNR)/3_scan_swap.odb))
+$(eval $(call grade_stage,5_scan_stitch,scan_stitch,$(GRADE_PNR)/4_global_place.odb))
+$(eval $(call grade_stage,6_detail_place,detail_place,$(GRADE_PNR)/5_scan_stitch.odb))
+$(GRADE_PNR)/6_detail_place.def $(GRADE_PNR)/6_detail_place.v: $(GRADE_PNR)/6_detail_place.odb
+$(eval $(call grade_stage,7_cts,cts,$(GRADE_PNR)/6_detail_place.odb))
+$(eval $(call grade_stage,8_shift_hold,shift_hold,$(GRADE_PNR)/7_cts.odb))
+$(eval $(call grade_stage,9_global_route,global_route,$(GRADE_PNR)/8_shift_hold.odb))
+$(eval $(call grade_stage,10_detail_route,detail_route,$(GRADE_PNR)/9_global_route.odb))
+$(eval $(call grade_stage,11_eco,eco,$(GRADE_PNR)/10_detail_route.odb))
+$(eval $(call grade_stage,12_final,final,$(GRADE_PNR)/11_eco.odb))
+$(GRADE_PNR)/12_final.def $(GRADE_PNR)/12_final.v: $(GRADE_PNR)/12_final.odb
+
+$(GRADE_PNR)/reports/9_overflow.txt: $(GRADE_PNR)/9_global_route.odb
+	$(ROUTE_OVERFLOW) $(GRADE_PNR)/9_global_route.log > $@ || { echo "global route: no congestion table in the log"; rm -f $@; exit 1; }
+	@test "$$(cat $@)" = 0 || { echo "global route: $$(cat $@) tracks of overflow"; rm -f $@; exit 1; }
+$(STAMPS)/vlsu_900_10_detail_route.hash: $(GRADE_PNR)/reports/9_overflow.txt
+
+$(STAMPS)/vlsu_900_report_placed.hash: $(GRADE_PNR)/6_detail_place.odb FORCE
+	$(call stamp,vlsu_900_report_placed,flow/report_placed.tcl flow/common.tcl $(GRADE_CONSTRAINTS) $<,$(GRADE_PNR_RUN))
+$(GRADE_PNR)/reports/6_placed_timing.txt: $(STAMPS)/vlsu_900_report_placed.hash
+	$(GRADE_PNR_RUN) flow/report_placed.tcl > $(GRADE_PNR)/6_report_placed.log 2>&1 || { tail -20 $(GRADE_PNR)/6_report_placed.log; exit 1; }
+	@cat $@
+
+$(STAMPS)/vlsu_900_gds.hash: $(GRADE_PNR)/12_final.def FORCE
+	$(call stamp,vlsu_900_gds,flow/gds.py $<,$(GDS_RUN))
+$(GRADE_PNR)/12_final.gds: $(STAMPS)/vlsu_900_gds.hash
+	$(GDS_RUN) flow/gds.py $(GRADE_PNR)/12_final.def $@ > $(GRADE_PNR)/gds.log 2>&1 || { tail -20 $(GRADE_PNR)/gds.log; exit 1; }
+
+.PHONY: vlsu_900 vlsu_900-place path-classes
+vlsu_900-place: $(GRADE_PNR)/reports/6_placed_timing.txt
+vlsu_900: $(GRADE_PNR)/12_final.gds
+
+# Worst setup paths by class of one stage's database, read and not built:
+# make path-classes CLASS_STAGE=6_detail_place CLASS_LEVEL=vlsu or vlsu_900
+CLASS_STAGE ?= 6_detail_place
+CLASS_LEVEL ?= vlsu
+CLASS_RUN_vlsu = $(PNR_RUN)
+CLASS_RUN_vlsu_900 = $(GRADE_PNR_RUN)
+path-classes:
+	@test -n "$(CLASS_RUN_$(CLASS_LEVEL))" || { echo "path-classes: CLASS_LEVEL is vlsu or vlsu_900, not '$(CLASS_LEVEL)'"; exit 1; }
+	@mkdir -p build
+	CLASS_STAGE=$(CLASS_STAGE) $(CLASS_RUN_$(CLASS_LEVEL)) scripts/path_classes.tcl > build/path_classes.log 2>&1 || { tail -5 build/path_classes.log; exit 1; }
+	@sed -n '/^path classes/,$$p' build/path_classes.log
+
 # The whole sign-off of every level, from the GDS on: the project's checks of each, then the
 # sign-off command on each even if a check failed, so that one run reports every miss, and a
 # verdict line per level at the end. Levels run SIGNOFF_JOBS at a time, each with
@@ -308,25 +389,46 @@ eqcheck-%:
 early: $(PLACED_DEF)
 	$(EARLY_RUN) $(PLACED_DEF)
 
-# continuous integration: sign-off's design, bench, mutant and coverage checks, then the flow
-# to detailed placement with the floorplan, equivalence and early checks on its results. The
-# ECO levels run beside the flow on cores of their own: lock, design and bench on the patched
-# RTL, and the early checks on each level's synthesized netlist.
-ECO_CORES ?= 8-14
-ECO_THREADS ?= 7
+# Continuous integration, in four lanes on cores of their own. The base's function checks take
+# longest, since the mutants are made, built and run after the bench, so they start at once;
+# beside them each other level's lock, design and bench checks run on three cores. The flow to
+# detailed placement with its floorplan, equivalence and early checks, and the early checks of
+# the other levels on their synthesized netlists, follow on the cores that those benches free.
+.PHONY: ci ci-function ci-flow
 ci:
-	$(SIGNOFF_RUN) --only lock,design,bench,mutants,coverage --out build/signoff/ci
-	@mkdir -p build; { $(MAKE) --no-print-directory ci-eco CORES=$(ECO_CORES) THREADS=$(ECO_THREADS) > build/ci_eco.log 2>&1; \
-	   echo $$? > build/ci_eco.status; } & \
-	 $(MAKE) --no-print-directory place check-floorplan eqcheck early; status=$$?; wait; \
-	 cat build/ci_eco.log; test $$status = 0 && test "$$(cat build/ci_eco.status)" = 0
+	@mkdir -p build/ci; rm -f build/ci/*.status
+	@lane() { name=$$1; shift; "$$@" > build/ci/$$name.log 2>&1; echo $$? > build/ci/$$name.status; }; \
+	 lane function $(MAKE) --no-print-directory ci-function CORES=0-5 THREADS=6 & \
+	 lane eco1 $(MAKE) --no-print-directory ci-bench-vlsu_eco1 ci-flow CORES=6-8 THREADS=3 & \
+	 lane eco2 $(MAKE) --no-print-directory ci-bench-vlsu_eco2 ci-early-vlsu_eco1 ci-early-vlsu_eco2 CORES=9-11 THREADS=3 & \
+	 lane vlsu_900 $(MAKE) --no-print-directory ci-bench-vlsu_900 ci-early-vlsu_900 CORES=12-14 THREADS=3 & \
+	 wait; status=0; \
+	 for name in function eco1 eco2 vlsu_900; do \
+	   echo "== lane $$name: exit $$(cat build/ci/$$name.status)"; grep -v '^        ' build/ci/$$name.log; \
+	   test "$$(cat build/ci/$$name.status)" = 0 || status=1; \
+	 done; exit $$status
 
-.PHONY: ci-eco
-ci-eco: build/eco1/synth/vlsu.v build/eco2/synth/vlsu.v
-	for level in eco1 eco2; do \
-	  $(PIN) signoff run signoff/vlsu_$$level.toml --only lock,design,bench -j $(THREADS) --out build/signoff/ci_$$level || exit 1; \
-	  $(PIN) signoff run signoff/vlsu_$$level.toml -j $(THREADS) --early build/$$level/synth/vlsu.v || exit 1; \
-	done
+ci-function:
+	$(SIGNOFF_RUN) --only lock,design,bench,mutants,coverage --out build/signoff/ci
+
+ci-flow: place check-floorplan eqcheck early
+
+# One level's lock, design and bench checks, and its early checks on the synthesized netlist:
+# make ci-bench-vlsu_eco1, ci-early-vlsu_eco1 (vlsu_eco1, vlsu_eco2 or vlsu_900)
+CI_DESIGN_vlsu_eco1 := build/eco1/design.json
+CI_DESIGN_vlsu_eco2 := build/eco2/design.json
+CI_DESIGN_vlsu_900 := $(GRADE_DIR)/design.json
+CI_NETLIST_vlsu_eco1 := build/eco1/synth/vlsu.v
+CI_NETLIST_vlsu_eco2 := build/eco2/synth/vlsu.v
+CI_NETLIST_vlsu_900 := $(GRADE_DIR)/synth/vlsu.v
+ci-bench-%:
+	@test -n "$(CI_DESIGN_$*)" || { echo "ci: no level $*"; exit 1; }
+	$(MAKE) --no-print-directory $(CI_DESIGN_$*)
+	$(PIN) signoff run signoff/$*.toml --only lock,design,bench -j $(THREADS) --out build/signoff/ci_$*
+ci-early-%:
+	@test -n "$(CI_NETLIST_$*)" || { echo "ci: no level $*"; exit 1; }
+	$(MAKE) --no-print-directory $(CI_NETLIST_$*)
+	$(PIN) signoff run signoff/$*.toml -j $(THREADS) --out build/signoff/$*.early --early $(CI_NETLIST_$*)
 
 clean:
 	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(STAMPS) build/eqcheck build/signoff

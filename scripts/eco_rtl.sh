@@ -1,10 +1,12 @@
 #!/bin/sh
 # Copy of the frozen RTL with the ECO patches up to LEVEL applied, and its design description.
+# The 900 MHz grade (vlsu_900) takes the ECO revision's RTL at its own period and constraints.
 # Files are rewritten only where their content changes, so stamps downstream stay valid.
 level=$1
 case "$level" in
   eco1) patches="eco/eco1.patch"; revision=1 ;;
   eco2) patches="eco/eco1.patch eco/eco2.patch"; revision=2 ;;
+  vlsu_900) patches="eco/eco1.patch eco/eco2.patch"; revision=2 ;;
   *) echo "FAIL unknown ECO level '$level'"; exit 1 ;;
 esac
 out=build/$level
@@ -26,6 +28,10 @@ level, revision = sys.argv[1], sys.argv[2]
 design = json.load(open("design.json"))
 design["files"] = [f"build/{level}/rtl/" + name.split("/", 1)[1] for name in design["files"]]
 design["bench"]["defines"] = [f"VLSU_REVISION={revision}"]
+if level == "vlsu_900":
+    design["clocks"][0]["period_ns"] = 1.111
+    design["clocks"][0]["target_ns"] = 1.111
+    design["flow"]["sdc"] = ["constraints/vlsu_900_func.sdc"]
 text = json.dumps(design, indent=2) + "\n"
 path = f"build/{level}/design.json"
 try:

@@ -1,0 +1,35 @@
+# 900 MHz speed grade: the ECO revision's function implemented afresh at 1.111 ns
+include = ["signoff/vlsu_900.limits.toml", "signoff/vlsu_power.toml"]
+design = "build/vlsu_900/design.json"
+
+[files]
+synth = "build/vlsu_900/synth/vlsu.v"
+def = "build/vlsu_900/pnr/12_final.def"
+gds = "build/vlsu_900/pnr/12_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/vlsu_900_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vlsu_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by placement after the first global placement"
+
+# The scalar check compares 16-byte chunks, and a scalar access of at most 8 aligned bytes
+# never crosses one, so its offset within the chunk and its size are not read. The mirror
+# keeps a store's word and byte enables, which make the low three bits of its address redundant.
+[[allow]]
+what = "unread_input"
+names = ["sc_chk_addr[0]", "sc_chk_addr[1]", "sc_chk_addr[2]", "sc_chk_addr[3]",
+         "sc_chk_size", "sc_sb_alloc_addr[0]", "sc_sb_alloc_addr[1]", "sc_sb_alloc_addr[2]"]
+reason = "chunk-granular ordering checks; the byte enables carry a store's position in its word"
