@@ -333,7 +333,7 @@ CLASS_LEVEL ?= vlsu
 CLASS_RUN_vlsu = $(PNR_RUN)
 CLASS_RUN_vlsu_900 = $(GRADE_PNR_RUN)
 path-classes:
-	@test -n "$(CLASS_RUN_$(CLASS_LEVEL))" || { echo "path-classes: CLASS_LEVEL is vlsu or vlsu_900, not '$(CLASS_LEVEL)'"; exit 1; }
+	@$(if $(CLASS_RUN_$(CLASS_LEVEL)),true,echo "path-classes: CLASS_LEVEL is vlsu or vlsu_900, not '$(CLASS_LEVEL)'"; exit 1)
 	@mkdir -p build
 	CLASS_STAGE=$(CLASS_STAGE) $(CLASS_RUN_$(CLASS_LEVEL)) scripts/path_classes.tcl > build/path_classes.log 2>&1 || { tail -5 build/path_classes.log; exit 1; }
 	@sed -n '/^path classes/,$$p' build/path_classes.log

@@ -10,6 +10,8 @@ set routed 0
 foreach net [$block getNets] { if {[$net getWire] ne "NULL"} { set routed 1; break } }
 if {$routed} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $pnr_dir/reports/path_classes.spef
+    read_spef $pnr_dir/reports/path_classes.spef
     set source extracted
 } elseif {[llength [[[$block findBTerm clk] getNet] getGuides]]} {
     estimate_parasitics -global_routing

@@ -33,3 +33,11 @@ what = "unread_input"
 names = ["sc_chk_addr[0]", "sc_chk_addr[1]", "sc_chk_addr[2]", "sc_chk_addr[3]",
          "sc_chk_size", "sc_sb_alloc_addr[0]", "sc_sb_alloc_addr[1]", "sc_sb_alloc_addr[2]"]
 reason = "chunk-granular ordering checks; the byte enables carry a store's position in its word"
+
+# The grade drops into the base's place in the chip floorplan, so its ports, pins, pin order,
+# outline and supply layers above the signal routing are the base's.
+[frozen]
+start = "build/pnr/12_final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+layers = ["V7", "M8", "V8", "M9"]
+reason = "a speed grade of the ECO revision that must fit the base's place, pins and power grid"
