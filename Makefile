@@ -190,13 +190,14 @@ endef
 checks:
 	@test -n "$(LEVEL_DB)" || { echo "checks: LEVEL is vlsu, vlsu_eco1 or vlsu_eco2, not '$(LEVEL)'"; exit 1; }
 	@mkdir -p $(CHECKS_DIR); rm -f $(CHECKS_DIR)/failed; date +%s > $(CHECKS_DIR)/start; echo "checks of $(LEVEL)"
-	$(call check,floorplan,CHECK_DB=$(FINAL_DB) $(PNR_RUN) scripts/check_floorplan.tcl)
+	$(call check,floorplan,CHECK_DB=$(FINAL_DB) CHECK_STAGE=final $(PNR_RUN) scripts/check_floorplan.tcl)
 	$(call check,slvt,CHECK_DB=$(FINAL_DB) $(PNR_RUN) scripts/check_slvt.tcl)
 	$(call check,clock_SS,CHECK_DB=$(FINAL_DB) CLOCK_CORNER=SS CLOCK_OUT=$(CHECKS_DIR) $(PNR_RUN) scripts/clock_report.tcl)
 	$(call check,clock_TT,CHECK_DB=$(FINAL_DB) CLOCK_CORNER=TT CLOCK_OUT=$(CHECKS_DIR) $(PNR_RUN) scripts/clock_report.tcl)
 	$(call check,clock_FF,CHECK_DB=$(FINAL_DB) CLOCK_CORNER=FF CLOCK_OUT=$(CHECKS_DIR) $(PNR_RUN) scripts/clock_report.tcl)
 	$(call check,scan_shift,$(SCAN_FILES) $(PNR_RUN) scripts/scan_chains.tcl && $(SCAN_FILES) THREADS=$(THREADS) $(PIN) sh scripts/scan_shift.sh)
 	$(call check,reset_x,DESIGN_JSON=$(LEVEL_DESIGN_$(LEVEL)) RESET_X_OUT=$(CHECKS_DIR)/reset_x $(RESET_X_RUN) $(LEVEL_DB).v)
+	$(if $(filter vlsu_eco1 vlsu_eco2,$(LEVEL)),$(call check,grid_frozen,$(PIN) python3 scripts/check_grid_frozen.py signoff/$(LEVEL).toml))
 	@echo "checks: $$(( $$(date +%s) - $$(cat $(CHECKS_DIR)/start) )) s"
 	@test ! -f $(CHECKS_DIR)/failed || { echo "checks failed: $$(paste -sd ' ' $(CHECKS_DIR)/failed)"; exit 1; }
 
