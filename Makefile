@@ -131,33 +131,37 @@ clock-report: $(CLOCK_DB)
 power-sources: $(PNR_DIR)/2_pdn.odb
 	CHECK_DB=$< $(PNR_RUN) scripts/power_sources.tcl
 
-# Hand-off views of one revision into build/views/LEVEL: make views VIEW_LEVEL=vlsu or vlsu_eco2.
+# Hand-off views of one revision into build/views/LEVEL: make views VIEW_LEVEL=vlsu, vlsu_eco2
+# or vlsu_900.
 # Like the checks, they read the revision's final database and build nothing, so the flow's
 # stages are not prerequisites and a missing input fails.
 VIEW_LEVEL ?= vlsu
 VIEW_FROM_vlsu := $(PNR_DIR)/12_final
 VIEW_FROM_vlsu_eco2 := build/eco2/pnr/final
+VIEW_FROM_vlsu_900 := build/vlsu_900/pnr/12_final
+VIEW_SDC_vlsu_900 := constraints/vlsu_900_func.sdc
+VIEW_SDC = $(or $(VIEW_SDC_$(VIEW_LEVEL)),$(FUNC_SDC))
 VIEW_FROM = $(VIEW_FROM_$(VIEW_LEVEL))
 VIEW_DIR = build/views/$(VIEW_LEVEL)
 VIEW_WORK = $(VIEW_DIR)/work
 
 views:
-	@test -n "$(VIEW_FROM)" || { echo "views: VIEW_LEVEL is vlsu or vlsu_eco2, not '$(VIEW_LEVEL)'"; exit 1; }
+	@test -n "$(VIEW_FROM)" || { echo "views: VIEW_LEVEL is vlsu, vlsu_eco2 or vlsu_900, not '$(VIEW_LEVEL)'"; exit 1; }
 	@for suffix in odb gds v; do test -s $(VIEW_FROM).$$suffix || { echo "views: $(VIEW_FROM).$$suffix is missing"; exit 1; }; done
 	rm -rf $(VIEW_DIR)
 	mkdir -p $(VIEW_DIR)/sdc $(VIEW_WORK)
 	cp $(VIEW_FROM).gds $(VIEW_DIR)/$(TOP).gds
 	cp $(VIEW_FROM).v $(VIEW_DIR)/$(TOP).v
-	cp $(SDC_FILES) $(VIEW_DIR)/sdc/
+	cp $(sort $(SDC_FILES) $(VIEW_SDC)) $(VIEW_DIR)/sdc/
 
 	@# The timing models are written from the function constraints without the drivers at the
 	@# pins, which the model would otherwise count into every arc, the clock's included.
-	cp $(FUNC_SDC) $(VIEW_WORK)/
+	cp $(sort $(FUNC_SDC) $(VIEW_SDC)) $(VIEW_WORK)/
 	sed '/^set_driving_cell/d' constraints/vlsu_common.sdc > $(VIEW_WORK)/vlsu_common.sdc
 	@! grep -n set_driving_cell $(VIEW_WORK)/*.sdc || { echo "views: the model constraints still set a driving cell"; exit 1; }
 
 	for corner in SS TT FF; do \
-	    VIEW_CORNER=$$corner VIEW_DIR=$(VIEW_DIR) VIEW_DB=$(VIEW_FROM).odb VIEW_SDC=$(VIEW_WORK)/$(notdir $(FUNC_SDC)) \
+	    VIEW_CORNER=$$corner VIEW_DIR=$(VIEW_DIR) VIEW_DB=$(VIEW_FROM).odb VIEW_SDC=$(VIEW_WORK)/$(notdir $(VIEW_SDC)) \
 	    $(VIEWS_RUN) flow/views.tcl > $(VIEW_WORK)/views_$$corner.log 2>&1 || { tail -20 $(VIEW_WORK)/views_$$corner.log; exit 1; }; \
 	    grep '^worst slack' $(VIEW_WORK)/views_$$corner.log | sed "s/^/$$corner: /"; done
 	@ls -l $(VIEW_DIR) $(VIEW_DIR)/sdc
@@ -165,16 +169,20 @@ views:
 # The project's own checks of the final database and netlists, for the targets that sign-off
 # does not measure. They read what the flow has built and build nothing, so a missing input
 # fails its check. Every check runs and prints one line, and the target fails if any failed.
-# LEVEL picks the revision: vlsu (the base), vlsu_eco1 or vlsu_eco2.
+# LEVEL picks the revision: vlsu (the base), vlsu_eco1, vlsu_eco2 or the grade vlsu_900.
 .PHONY: checks
 LEVEL ?= vlsu
 LEVEL_DB_vlsu := $(PNR_DIR)/12_final
 LEVEL_DB_vlsu_eco1 := build/eco1/pnr/final
 LEVEL_DB_vlsu_eco2 := build/eco2/pnr/final
+LEVEL_DB_vlsu_900 := build/vlsu_900/pnr/12_final
 LEVEL_DESIGN_vlsu := design.json
 LEVEL_DESIGN_vlsu_eco1 := build/eco1/design.json
 LEVEL_DESIGN_vlsu_eco2 := build/eco2/design.json
+LEVEL_DESIGN_vlsu_900 := build/vlsu_900/design.json
+LEVEL_SDC_vlsu_900 := constraints/vlsu_900_func.sdc
 LEVEL_DB = $(LEVEL_DB_$(LEVEL))
+LEVEL_SDC = $(or $(LEVEL_SDC_$(LEVEL)),$(FUNC_SDC))
 CHECKS_DIR = build/checks/$(LEVEL)
 FINAL_DB = $(LEVEL_DB).odb
 SCAN_NETLIST ?= $(LEVEL_DB).v
@@ -188,16 +196,17 @@ define check
 endef
 
 checks:
-	@test -n "$(LEVEL_DB)" || { echo "checks: LEVEL is vlsu, vlsu_eco1 or vlsu_eco2, not '$(LEVEL)'"; exit 1; }
+	@test -n "$(LEVEL_DB)" || { echo "checks: LEVEL is vlsu, vlsu_eco1, vlsu_eco2 or vlsu_900, not '$(LEVEL)'"; exit 1; }
 	@mkdir -p $(CHECKS_DIR); rm -f $(CHECKS_DIR)/failed; date +%s > $(CHECKS_DIR)/start; echo "checks of $(LEVEL)"
 	$(call check,floorplan,CHECK_DB=$(FINAL_DB) CHECK_STAGE=final $(PNR_RUN) scripts/check_floorplan.tcl)
 	$(call check,slvt,CHECK_DB=$(FINAL_DB) $(PNR_RUN) scripts/check_slvt.tcl)
-	$(call check,clock_SS,CHECK_DB=$(FINAL_DB) CLOCK_CORNER=SS CLOCK_OUT=$(CHECKS_DIR) $(PNR_RUN) scripts/clock_report.tcl)
-	$(call check,clock_TT,CHECK_DB=$(FINAL_DB) CLOCK_CORNER=TT CLOCK_OUT=$(CHECKS_DIR) $(PNR_RUN) scripts/clock_report.tcl)
-	$(call check,clock_FF,CHECK_DB=$(FINAL_DB) CLOCK_CORNER=FF CLOCK_OUT=$(CHECKS_DIR) $(PNR_RUN) scripts/clock_report.tcl)
+	$(call check,clock_SS,CHECK_DB=$(FINAL_DB) CLOCK_CORNER=SS CLOCK_OUT=$(CHECKS_DIR) FUNC_SDC=$(LEVEL_SDC) $(PNR_RUN) scripts/clock_report.tcl)
+	$(call check,clock_TT,CHECK_DB=$(FINAL_DB) CLOCK_CORNER=TT CLOCK_OUT=$(CHECKS_DIR) FUNC_SDC=$(LEVEL_SDC) $(PNR_RUN) scripts/clock_report.tcl)
+	$(call check,clock_FF,CHECK_DB=$(FINAL_DB) CLOCK_CORNER=FF CLOCK_OUT=$(CHECKS_DIR) FUNC_SDC=$(LEVEL_SDC) $(PNR_RUN) scripts/clock_report.tcl)
 	$(call check,scan_shift,$(SCAN_FILES) $(PNR_RUN) scripts/scan_chains.tcl && $(SCAN_FILES) THREADS=$(THREADS) $(PIN) sh scripts/scan_shift.sh)
 	$(call check,reset_x,DESIGN_JSON=$(LEVEL_DESIGN_$(LEVEL)) RESET_X_OUT=$(CHECKS_DIR)/reset_x $(RESET_X_RUN) $(LEVEL_DB).v)
 	$(if $(filter vlsu_eco1 vlsu_eco2,$(LEVEL)),$(call check,grid_frozen,$(PIN) python3 scripts/check_grid_frozen.py signoff/$(LEVEL).toml))
+	$(if $(filter vlsu_900,$(LEVEL)),$(call check,drop_in,$(PIN) python3 scripts/check_dropin.py $(PNR_DIR)/12_final.def $(LEVEL_DB).def))
 	@echo "checks: $$(( $$(date +%s) - $$(cat $(CHECKS_DIR)/start) )) s"
 	@test ! -f $(CHECKS_DIR)/failed || { echo "checks failed: $$(paste -sd ' ' $(CHECKS_DIR)/failed)"; exit 1; }
 
@@ -346,11 +355,11 @@ path-classes:
 # flow keeps its own thread count, so that its results repeat. SIGNOFF_FLAGS=--record renews
 # each level's figures in runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-SIGNOFF_LEVELS ?= vlsu vlsu_eco1 vlsu_eco2
+SIGNOFF_LEVELS ?= vlsu vlsu_eco1 vlsu_eco2 vlsu_900
 SIGNOFF_JOBS ?= 2
 SIGNOFF_CORES ?= $(CORES)
 SIGNOFF_THREADS ?= $(THREADS)
-signoff: $(FINAL_GDS) eco1 eco2
+signoff: $(FINAL_GDS) eco1 eco2 vlsu_900
 	@rm -f build/signoff/verdicts.txt
 	@status=0; echo $(SIGNOFF_LEVELS) | tr ' ' '\n' | \
 	 MAKE="$(MAKE)" CORES=$(SIGNOFF_CORES) THREADS=$(SIGNOFF_THREADS) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" \
