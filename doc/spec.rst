@@ -890,7 +890,8 @@ Revisions
 ---------
 
 The block has three revisions. They have the same ports and the same
-latencies, and they differ only in the verdicts of the scalar check.
+latencies, and they differ only in the verdicts of the scalar check. A speed
+grade of the ECO revision, ``vlsu_900``, is described at the end.
 
 .. list-table::
    :header-rows: 1
@@ -1035,6 +1036,58 @@ verdict. No check lies further behind, because vector issue keeps P at most
 pipeline). Such a check would be taken by the pointer test for one ahead of P
 and stall on every try in every revision, which is the deadlock that the rule
 closes.
+
+900 MHz grade
+-------------
+
+A derivative of the application processor runs the load-store unit at
+900 MHz. The grade, ``vlsu_900``, has the ECO revision's function and RTL
+and is implemented afresh from that RTL at a 1.111 ns period, at SS, 0.63 V
+and 100 C with 5% OCV and hold at FF, as the other revisions are. It keeps
+the base's outline, pins, pin order, bank places, power grid and clock plan,
+so it drops into the same place in the chip's floorplan and clock tree. Its
+floorplan creates exactly the pins that the base's floorplan placed, rather
+than placing them afresh, and every other stage runs the base's script.
+
+Every port keeps the share of the period that its budget has at 800 MHz.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 20 20 25
+
+   * - Ports
+     - Share
+     - Outside (ps)
+     - Inside (ps)
+     - At 800 MHz (ps)
+   * - ``sc_``
+     - 65%
+     - 722.2
+     - 1111 - 722.2 - 35 = 353.8
+     - 810 outside, 405 inside
+   * - ``vi_``
+     - 44.8%
+     - 497.8
+     - 578.2
+     - 560, 655
+   * - ``rf_``
+     - 40%
+     - 444.5
+     - 631.5
+     - 500, 715
+   * - ``l2_``, ``rst_n`` and ``scan_*``
+     - 50%
+     - 555.6
+     - 520.4
+     - 625, 590
+
+Each outside delay is rounded up to the next 0.1 ps, so that none falls
+below its share. Shift keeps its 10 ns period. The verdict still reaches the
+scalar pipe three cycles after its address, the compare and its reduction
+stay in one cycle, and unit-stride loads still fill a register every two
+cycles, because the grade has no RTL change. The trial that showed this is
+run record 021.
+
 
 Related documents
 -----------------
