@@ -47,6 +47,9 @@ proc listed_nets {report} {
 
 # Rounds of repair on a fresh extraction, until nothing misses or three rounds are done;
 # a fourth extraction only reports.
+# Hold pad of the last repair in ps: 3 in the base, and more for a grade that sets HOLD_PAD
+set hold_pad [expr {[info exists ::env(HOLD_PAD)] ? $::env(HOLD_PAD) : 3}]
+
 for {set round 1} {$round <= 4} {incr round} {
     extract
     report_check_types -max_slew -max_capacitance -violators > $reports/11_eco_round$round.rpt
@@ -54,7 +57,7 @@ for {set round 1} {$round <= 4} {incr round} {
     set setup [sta::worst_slack -max]
     set hold [sta::worst_slack -min]
     puts [format "eco: round %d, %d nets over a limit, worst setup %.1f ps, worst hold %.1f ps" $round [dict size $slow] $setup $hold]
-    if {(![dict size $slow] && $setup >= 0 && $hold >= 2.0) || $round == 4} break
+    if {(![dict size $slow] && $setup >= 0 && $hold >= $hold_pad - 1.0) || $round == 4} break
 
     # Slew and load first, then hold, then setup. Extracted slews run above those of the
     # global routes, hence the wider slew margin here. The timer holds scan_en constant in
@@ -65,9 +68,9 @@ for {set round 1} {$round <= 4} {incr round} {
     unset_case_analysis [get_ports scan_en]
     repair_design -slew_margin 20 -cap_margin 10
     set_case_analysis 0 [get_ports scan_en]
-    # Hold pads only the ends under 3 ps. Sign-off read one port register 1.7 ps worse than
+    # Hold pads only the ends under the pad. Sign-off read one port register 1.7 ps worse than
     # this extraction, and a margin kept at every end took 3,000 buffers here for 138 ends.
-    repair_timing -hold -hold_margin 3 -hold_missed_only
+    repair_timing -hold -hold_margin $hold_pad -hold_missed_only
     repair_timing -setup -skip_pin_swap
     detailed_placement
 
