@@ -45,6 +45,7 @@ ECO_LOGIC_RUN = THREADS=$(THREADS) $(PIN) gatesyn tools/eco_logic.tcl
 GRADE_SYNTH_RUN = RTL_FILES="$(GRADE_RTL_FILES)" SYNTH_SDC=$(GRADE_SDC) SYNTH_DIR=$(GRADE_DIR)/synth THREADS=$(THREADS) $(PIN) gatesyn tools/synth.tcl
 
 # layout of the grade: the base's stage scripts on the grade's folder, netlist and constraints,
-# with the base's pins
+# with the base's pins. Sign-off read the grade's worst bank input 2.9 ps below the last
+# repair's 3 ps pad, so its pad is 5 ps.
 GRADE_PNR_RUN = PNR_DIR=$(GRADE_DIR)/pnr SYNTH_NETLIST=$(GRADE_DIR)/synth/vlsu.v FUNC_SDC=$(GRADE_SDC) \
-	FROZEN_PINS=$(PNR_DIR)/1_pins.txt $(PNR_RUN)
+	FROZEN_PINS=$(PNR_DIR)/1_pins.txt HOLD_PAD=5 $(PNR_RUN)
