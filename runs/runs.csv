@@ -18,3 +18,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 017,2026-12-20,2f49d0c,sign-off,0.0,0.0,1.3,0,0,9637.7,"release run of all three levels from an empty build folder: SIGNOFF PASS vlsu (28), vlsu_eco1 (29), vlsu_eco2 (29); setup +83.3 ps; every project check passes but utilization (50.0%, 50.9%, 51.2%)"
 018,2026-12-20,1e6a71a,checks,,,,,,,"make checks on the release build of 2f49d0c: every check passes at all three levels; final fill by class, not judged, 50.0% / 50.9% / 51.2% (hold buffers 1.4%, ECO logic 0.9% and 1.1%); placed 47.9% within 46 +- 3; VDD and VSS unchanged at both ECO levels"
 019,2026-12-20,5ea670b,hand-off views,,,,,,,"ECO revision by make views on the release layout: LEF of 2087 pins, the same file as the release base's; Liberty at SS, TT and FF with clk to l2_req_valid 550.8, 402.6 and 316.0 ps late, without derates; three SPEF of 61363 nets and 98.02 pF each; 58435 instances"
+023,2026-12-20,278f6ba,hand-off views,,,,,,,"900 MHz grade by make views on its final layout: LEF of 2087 pins, the same file as the ECO revision's; Liberty at SS, TT and FF with clk to l2_req_valid 586.0, 426.6 and 333.5 ps late, without derates, and minimum periods of 1073.7, 773.4 and 609.9 ps against 1111; three SPEF of 59965 nets and 92.64 pF each; 57052 instances"
