@@ -216,7 +216,8 @@ revisions' LEF files are the same bytes.
    * - SDC
      - ``sdc/vlsu_func.sdc``, ``sdc/vlsu_shift.sdc`` and the
        ``sdc/vlsu_common.sdc`` that both read
-     - The same for both
+     - The same for both, and ``sdc/vlsu_900_func.sdc`` beside them in the
+       grade's folder
      - The block's own timing in each mode, with its netlist and SPEF, and
        the budgets that the top meets at the block's pins
      - The 10% derate on the banks is set here
@@ -232,8 +233,10 @@ derates. The late clock-to-output of ``l2_req_valid`` at SS is 550.8 ps in
 the ECO revision's model against 578.2 ps in the block's own timing, which is
 the same path at 1.05 times. The top therefore derates the block like any
 cell, by 5% early and late. The minimum period of ``clk`` is taken from the
-block's own worst slack and so does include its derates and uncertainty
-(1,177 ps at SS in the ECO revision, from 72.9 ps of slack at 1.25 ns).
+block's own worst register-to-register slack and so does include its
+derates and uncertainty (1,177 ps at SS in the ECO revision, from 72.9 ps of
+slack at 1.25 ns). At TT and FF an input path has less slack than any
+register path, and the model's period does not count it (run record 023).
 Every output has a clock-to-output arc, and every input a setup and a hold
 arc except ``clk``, ``scan_en``, which function mode holds at 0, and the
 input bits that the block does not read. These are ``sc_chk_addr[5:0]``,
@@ -265,3 +268,52 @@ bank paths stay inside the block, where its own sign-off judges them. At SS
 the ECO revision's worst internal path, which sets the minimum period, runs
 from a register of the extent unit to one of the line generator and through
 no bank.
+
+The 900 MHz grade
+~~~~~~~~~~~~~~~~~
+
+The grade ``vlsu_900`` is handed over in the same way, by ``make views
+VIEW_LEVEL=vlsu_900`` into ``build/views/vlsu_900``. It has the cell name,
+file names, pins and outline of the two revisions, and its LEF is the same
+file, so the top places and routes it as either revision. Its folder has
+a fourth SDC file, ``vlsu_900_func.sdc``, which sets the grade's period of
+1.111 ns and port budgets and then sources ``vlsu_func.sdc`` from its own
+folder. The top times the grade in function mode with that file. Its shift
+constraints are the base's. The budgets are given in *Vector load-store
+unit: specification*, section "900 MHz grade". The grade's function file
+sets the Tcl variable ``vlsu_grade``, which stays set, so a session that
+reads the base's ``vlsu_func.sdc`` after it must unset that variable first.
+Otherwise the base's constraints take the grade's period and budgets.
+
+The grade's views were read back in run record 023 beside those of the ECO
+revision, whose figures are those of run record 019.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ECO revision
+     - Grade
+   * - Minimum period of ``clk`` at SS, TT and FF (ps)
+     - 1,177.1, 838.9, 659.4
+     - 1,073.7, 773.4, 609.9
+   * - ``clk`` to ``l2_req_valid`` at SS, late and early, falling (ps)
+     - 550.8, 456.3
+     - 586.0, 420.7
+   * - Clock tree arcs of ``clk`` at SS, rising, at zero slew (ps)
+     - 245.3 to 279.7
+     - 240.6 to 287.8
+   * - SPEF nets and total capacitance
+     - 61,363, 98.02 pF
+     - 59,965, 92.64 pF
+   * - Netlist instances (cells and banks)
+     - 58,435
+     - 57,052
+
+The grade's models have the same pins and the same set of arcs as the ECO
+revision's, and they carry no derate either. The minimum period at SS leaves
+37.3 ps of the 1.111 ns period. The faster
+cells shorten the period and the early arcs, but the late arc to
+``l2_req_valid`` is 35 ps longer than the ECO revision's, because its path
+and clock branch differ in the grade's layout. The top must therefore use
+the grade's own models rather than scale the ECO revision's.
