@@ -281,9 +281,9 @@ a fourth SDC file, ``vlsu_900_func.sdc``, which sets the grade's period of
 folder. The top times the grade in function mode with that file. Its shift
 constraints are the base's. The budgets are given in *Vector load-store
 unit: specification*, section "900 MHz grade". The grade's function file
-sets the Tcl variable ``vlsu_grade``, which stays set, so a session that
-reads the base's ``vlsu_func.sdc`` after it must unset that variable first.
-Otherwise the base's constraints take the grade's period and budgets.
+passes its period and budgets to the base's in the Tcl variable
+``vlsu_grade`` and unsets it once they are read, so a later read of the
+base's ``vlsu_func.sdc`` in the same session keeps the base's values.
 
 The grade's views were read back in run record 023 beside those of the ECO
 revision, whose figures are those of run record 019.
