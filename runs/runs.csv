@@ -19,4 +19,6 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 018,2026-12-20,1e6a71a,checks,,,,,,,"make checks on the release build of 2f49d0c: every check passes at all three levels; final fill by class, not judged, 50.0% / 50.9% / 51.2% (hold buffers 1.4%, ECO logic 0.9% and 1.1%); placed 47.9% within 46 +- 3; VDD and VSS unchanged at both ECO levels"
 019,2026-12-20,5ea670b,hand-off views,,,,,,,"ECO revision by make views on the release layout: LEF of 2087 pins, the same file as the release base's; Liberty at SS, TT and FF with clk to l2_req_valid 550.8, 402.6 and 316.0 ps late, without derates; three SPEF of 61363 nets and 98.02 pF each; 58435 instances"
 020,2026-12-20,e9d2cd6,sign-off,0.0,0.0,1.3,0,0,9637.7,"release 1.1 run of all three levels from an empty build folder, without --record: SIGNOFF PASS vlsu (29), vlsu_eco1 (30), vlsu_eco2 (30), record check within 2% at every level; every project check passes; final fill 50.0 / 50.9 / 51.2% by class, not judged; layouts equal to release 1.0"
+021,2026-12-20,83e4820,detailed placement,0.0,0.0,4.2,,,,"900 MHz grade trial: ECO revision RTL synthesized at 1.111 ns, 46222 cells; placed +73.1 ps (ideal clocks), every path class met, none needs the RTL; to the GDS with the base's pins: +37.5 ps setup and +3.0 ps hold on the flow's extraction, 0 routing markers"
+022,2026-12-20,dc0cc11,sign-off,0.0,0.0,2.2,0,0,9802.7,"release 1.2 run, make signoff limited to vlsu_900 from an empty build folder: SIGNOFF PASS vlsu_900 (29), every project check passes; setup +45.7 ps, hold +2.2 ps after a 5 ps pad (+0.1 ps with 3 ps); 113.5 mW at 900 MHz; drop 1.91% and 2.38%; base and ECO levels rebuilt to the same layouts as run 020"
 023,2026-12-20,278f6ba,hand-off views,,,,,,,"900 MHz grade by make views on its final layout: LEF of 2087 pins, the same file as the ECO revision's; Liberty at SS, TT and FF with clk to l2_req_valid 586.0, 426.6 and 333.5 ps late, without derates, and minimum periods of 1073.7, 773.4 and 609.9 ps against 1111; three SPEF of 59965 nets and 92.64 pF each; 57052 instances"

@@ -12,6 +12,19 @@ vlsu,setup_slack_ns,0.083264
 vlsu,synth_cells,45822
 vlsu,timed_endpoints,66502
 vlsu,wire_length_um,541965
+vlsu_900,bench_load_cycles_per_register,2
+vlsu_900,cell_area_um2,9802.7
+vlsu_900,core_area_um2,28585.4
+vlsu_900,die_area_um2,30070.9
+vlsu_900,excepted_endpoints,0
+vlsu_900,exceptions,2
+vlsu_900,hold_slack_ns,0.002215
+vlsu_900,period_ns,1.111
+vlsu_900,power_mw,113.499
+vlsu_900,setup_slack_ns,0.045655
+vlsu_900,synth_cells,46222
+vlsu_900,timed_endpoints,67062
+vlsu_900,wire_length_um,542035
 vlsu_eco1,bench_load_cycles_per_register,2
 vlsu_eco1,cell_area_um2,9900.29
 vlsu_eco1,core_area_um2,28585.4
