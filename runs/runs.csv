@@ -22,3 +22,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 021,2026-12-20,83e4820,detailed placement,0.0,0.0,4.2,,,,"900 MHz grade trial: ECO revision RTL synthesized at 1.111 ns, 46222 cells; placed +73.1 ps (ideal clocks), every path class met, none needs the RTL; to the GDS with the base's pins: +37.5 ps setup and +3.0 ps hold on the flow's extraction, 0 routing markers"
 022,2026-12-20,dc0cc11,sign-off,0.0,0.0,2.2,0,0,9802.7,"release 1.2 run, make signoff limited to vlsu_900 from an empty build folder: SIGNOFF PASS vlsu_900 (29), every project check passes; setup +45.7 ps, hold +2.2 ps after a 5 ps pad (+0.1 ps with 3 ps); 113.5 mW at 900 MHz; drop 1.91% and 2.38%; base and ECO levels rebuilt to the same layouts as run 020"
 023,2026-12-20,278f6ba,hand-off views,,,,,,,"900 MHz grade by make views on its final layout: LEF of 2087 pins, the same file as the ECO revision's; Liberty at SS, TT and FF with clk to l2_req_valid 586.0, 426.6 and 333.5 ps late, without derates, and minimum periods of 1073.7, 773.4 and 609.9 ps against 1111; three SPEF of 59965 nets and 92.64 pF each; 57052 instances"
+024,2026-12-20,0fcb3f7,CI,,,,,,,"make ci alone on a clean clone with an empty HOME: passed in 1233 s (20.6 min) in four lanes; the base mutants end at 1228 s, the other lanes after 12.5 to 16.1 min"
