@@ -369,3 +369,13 @@ added, with the run and revision it belongs to.
        free), then once more from bit 8 at 1 (stall, stall, free), with
        the checks also swept over the cycles around each packet's take
        (``+test=config``, record 017).
+
+The 900 MHz grade
+-----------------
+
+The 900 MHz grade changes no RTL, floorplan, power grid or clock plan. It
+changes the period and, with it, the port budgets, which keep their shares
+of the period. It therefore had no review of its own. Its trial (run record
+021) took each class of path that the shorter period binds through
+placement and routing, and its sign-off (run record 022) checked the budgets,
+hold at FF and the drop at its own frequency.
