@@ -22,8 +22,18 @@ ROUTE_OVERFLOW = awk '/Final congestion report/ { table = 1 } table && /^Total/ 
 # layout picture: laypnr draws none, so openroad reads the DEF
 IMAGE_RUN = QT_QPA_PLATFORM=offscreen $(PIN) openroad -no_init -threads $(THREADS) -exit
 
-# equivalence of the placed netlist with the RTL: gatesyn's reference, then eqcheck
-EQCHECK_RUN = RTL_FILES="$(RTL_FILES)" THREADS=$(THREADS) $(PIN) tclsh tools/eqcheck.tcl
+# equivalence of the placed netlist with the RTL: gatesyn's reference, then eqcheck, in
+# build/equivalence
+EQUIVALENCE_RUN = RTL_FILES="$(RTL_FILES)" EQ_WORK=build/equivalence THREADS=$(THREADS) $(PIN) tclsh tools/eqcheck.tcl
+
+# equivalence of a revision's final netlist with its patched RTL: $(call LEVEL_EQUIVALENCE_RUN,LEVEL)
+# with the revision's design description, synthesis hints and job folder under build/LEVEL
+LEVEL_EQUIVALENCE_RUN = RTL_FILES="$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' build/$(1)/design.json)" \
+	EQ_WORK=build/$(1)/equivalence EQ_STAGES=build/$(1)/synth/stages THREADS=$(THREADS) $(PIN) tclsh tools/eqcheck.tcl
+
+# synthesis of a revision's patched RTL: $(call LEVEL_SYNTH_RUN,LEVEL), file list from its design description
+LEVEL_SYNTH_RUN = RTL_FILES="$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' build/$(1)/design.json)" \
+	SYNTH_SDC=$(FUNC_SDC) SYNTH_DIR=build/$(1)/synth THREADS=$(THREADS) $(PIN) gatesyn tools/synth.tcl
 
 # control outputs after reset, four-state in Poppy, on the RTL and the synthesized netlist
 RESET_X_RUN = $(PIN) sh tools/reset_x.sh
