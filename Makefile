@@ -21,7 +21,7 @@ PLACED_NETLIST := $(PNR_DIR)/6_detail_place.v
 FINAL_DEF := $(PNR_DIR)/12_final.def
 FINAL_GDS := $(PNR_DIR)/12_final.gds
 
-.PHONY: synth floorplan place image cts route final gds image-routed image-units clock-report power-sources views signoff model check-floorplan eqcheck early ir-placed ci clean FORCE
+.PHONY: synth floorplan place image cts route final gds image-routed image-units clock-report power-sources views signoff model check-floorplan equivalence early ir-placed ci clean FORCE
 
 synth: $(NETLIST)
 floorplan: $(PNR_DIR)/2_pdn.odb
@@ -213,8 +213,6 @@ checks:
 # ECO levels. Each starts from the final database of the level below: the patched RTL is
 # synthesized for the equivalence checks, the ECO's added logic on its own, and the change,
 # its route and repair, fill and the GDS follow as stages of their own.
-ECO_SYNTH_RUN = RTL_FILES="$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' build/$(1)/design.json)" \
-	SYNTH_SDC=$(FUNC_SDC) SYNTH_DIR=build/$(1)/synth THREADS=$(THREADS) $(PIN) gatesyn tools/synth.tcl
 ECO_BELOW_eco1 := $(PNR_DIR)/12_final.odb
 ECO_BELOW_eco2 := build/eco1/pnr/final.odb
 
@@ -229,7 +227,7 @@ $(STAMPS)/$(1)_synth.hash: build/$(1)/design.json FORCE
 	$$(call stamp,$(1)_synth,build/$(1)/design.json build/$(1)/rtl/*.sv tools/synth.tcl $(SDC_FILES),$(SYNTH_RUN))
 build/$(1)/synth/vlsu.v: $(STAMPS)/$(1)_synth.hash
 	@mkdir -p build/$(1)/synth
-	$$(call ECO_SYNTH_RUN,$(1)) > build/$(1)/synth.log 2>&1 || { tail -20 build/$(1)/synth.log; exit 1; }
+	$$(call LEVEL_SYNTH_RUN,$(1)) > build/$(1)/synth.log 2>&1 || { tail -20 build/$(1)/synth.log; exit 1; }
 	@cat build/$(1)/synth/summary.txt
 
 $(STAMPS)/$(1)_logic.hash: FORCE
@@ -385,16 +383,15 @@ check-floorplan: $(PNR_DIR)/6_detail_place.odb
 ir-placed: $(PNR_DIR)/6_detail_place.odb
 	$(PNR_RUN) flow/ir_placed.tcl
 
-eqcheck: $(PLACED_NETLIST)
-	$(EQCHECK_RUN) $(PLACED_NETLIST)
+equivalence: $(PLACED_NETLIST)
+	$(EQUIVALENCE_RUN) $(PLACED_NETLIST)
 
-# Equivalence of an ECO level's final netlist with its patched RTL: make eqcheck-eco1 or
-# eqcheck-eco2. Like the checks, it reads what the flow has built and builds nothing.
-eqcheck-%:
+# Equivalence of an ECO level's final netlist with its patched RTL: make equivalence-eco1 or
+# equivalence-eco2. Like the checks, it reads what the flow has built and builds nothing.
+equivalence-%:
 	@for file in build/$*/pnr/final.v build/$*/synth/stages build/$*/design.json; do \
-	   test -e $$file || { echo "eqcheck: $$file is missing"; exit 1; }; done
-	RTL_FILES="$$(python3 -c 'import json; print(" ".join(json.load(open("build/$*/design.json"))["files"]))')" \
-	EQ_WORK=build/$*/eqcheck EQ_STAGES=build/$*/synth/stages THREADS=$(THREADS) $(PIN) tclsh tools/eqcheck.tcl build/$*/pnr/final.v
+	   test -e $$file || { echo "equivalence: $$file is missing"; exit 1; }; done
+	$(call LEVEL_EQUIVALENCE_RUN,$*) build/$*/pnr/final.v
 
 early: $(PLACED_DEF)
 	$(EARLY_RUN) $(PLACED_DEF)
@@ -421,7 +418,7 @@ ci:
 ci-function:
 	$(SIGNOFF_RUN) --only lock,design,bench,mutants,coverage --out build/signoff/ci
 
-ci-flow: place check-floorplan eqcheck early
+ci-flow: place check-floorplan equivalence early
 
 # One level's lock, design and bench checks, and its early checks on the synthesized netlist:
 # make ci-bench-vlsu_eco1, ci-early-vlsu_eco1 (vlsu_eco1, vlsu_eco2 or vlsu_900)
@@ -441,6 +438,6 @@ ci-early-%:
 	$(PIN) signoff run signoff/$*.toml -j $(THREADS) --out build/signoff/$*.early --early $(CI_NETLIST_$*)
 
 clean:
-	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(STAMPS) build/eqcheck build/signoff
+	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(STAMPS) build/equivalence build/signoff
 
 FORCE:

@@ -1,7 +1,7 @@
 First placement on the planned floorplan
 ========================================
 
-``make place check-floorplan eqcheck`` at commit ``3f3b6d1`` took the
+``make place check-floorplan`` and the equivalence proof (``make equivalence``, then under another name) at commit ``3f3b6d1`` took the
 16-entry netlist (46,048 cells) through floorplan, power grid, scan swap,
 global placement, scan stitch and detailed placement in under a minute.
 

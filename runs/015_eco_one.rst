@@ -96,4 +96,4 @@ What failed on the way
    chain that stays within it.
 
 The equivalence of the final netlist with the patched RTL passed at the
-first try, in ``make eqcheck-eco1`` and in sign-off's equiv and rtl checks.
+first try, in the equivalence tool's proof (``make equivalence-eco1``, then under another name) and in sign-off's equiv and rtl checks.

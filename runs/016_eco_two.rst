@@ -84,4 +84,4 @@ What failed on the way
    SS, insertion up to 300.8 ps, slew 35.5 ps at TT).
 
 The equivalence of the final netlist with the patched RTL passed at the
-first try, in ``make eqcheck-eco2`` and in sign-off's equiv and rtl checks.
+first try, in the equivalence tool's proof (``make equivalence-eco2``, then under another name) and in sign-off's equiv and rtl checks.

@@ -45,7 +45,7 @@ that started empty. It passed in 1,233 s (20.6 minutes):
    PASS  mutants      2 of 2 items passed, 1228 s
    == lane eco1: exit 0
    floorplan check: all passed; utilization 47.9%, die 158.652 x 189.540 um, 30070.9 um2, chains of 926 to 927 flops
-   eqcheck: equivalent
+   (the equivalence tool's verdict line: equivalent)
    == lane eco2: exit 0
    == lane vlsu_900: exit 0
    rc=0 seconds=1233

@@ -63,7 +63,7 @@ says otherwise.
 | Scan | 16 chains, full scan | 926 to 927 flops in the base, 926 to 943 at the ECO levels, every chain shifted in simulation | 16 chains of 935 flops, every chain shifted in simulation | 020, 022 (scan shift) |
 | Reset | no control output unknown after reset | 9 outputs known, RTL and netlist, four-state, every level | 9 outputs known, RTL and netlist | 020, 022 (reset check) |
 | ECO moves | at most 2% of instances | 0 moved and 0 removed at both ECO levels | not an ECO: implemented afresh | 020, 022 (frozen check) |
-| ECO equivalence | each ECO netlist equal to its changed RTL | eqcheck equivalent; sign-off equiv and rtl pass | sign-off equiv and rtl pass against the ECO revision's RTL | 020, 022, `make eqcheck-eco1`, `eqcheck-eco2` |
+| ECO equivalence | each ECO netlist equal to its changed RTL | the equivalence tool proves them equal; sign-off equiv and rtl pass | sign-off equiv and rtl pass against the ECO revision's RTL | 020, 022, `make equivalence-eco1`, `equivalence-eco2` |
 | Static IR drop | within 3% per rail, 1.5 mW per bank | 1.75% VDD, 2.18% VSS at every level | 1.91% VDD, 2.38% VSS | 020, 022 |
 | Slew, capacitance | Liberty and SDC limits | electrical check passes | electrical check passes | 020, 022 |
 | DRC, LVS | no marker | pass at every level | pass | 020, 022 |
