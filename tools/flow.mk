@@ -31,8 +31,9 @@ EQUIVALENCE_RUN = RTL_FILES="$(RTL_FILES)" EQ_WORK=build/equivalence THREADS=$(T
 LEVEL_EQUIVALENCE_RUN = RTL_FILES="$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' build/$(1)/design.json)" \
 	EQ_WORK=build/$(1)/equivalence EQ_STAGES=build/$(1)/synth/stages THREADS=$(THREADS) $(PIN) tclsh tools/eqcheck.tcl
 
-# synthesis of a revision's patched RTL: $(call LEVEL_SYNTH_RUN,LEVEL), file list from its design description
-LEVEL_SYNTH_RUN = RTL_FILES="$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' build/$(1)/design.json)" \
+# synthesis of a revision's patched RTL: $(call LEVEL_SYNTH_RUN,LEVEL), file list from its design
+# description, which is read as the command is expanded
+LEVEL_SYNTH_RUN = RTL_FILES="$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' build/$(1)/design.json 2>/dev/null)" \
 	SYNTH_SDC=$(FUNC_SDC) SYNTH_DIR=build/$(1)/synth THREADS=$(THREADS) $(PIN) gatesyn tools/synth.tcl
 
 # control outputs after reset, four-state in Poppy, on the RTL and the synthesized netlist
