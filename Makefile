@@ -131,14 +131,15 @@ clock-report: $(CLOCK_DB)
 power-sources: $(PNR_DIR)/2_pdn.odb
 	CHECK_DB=$< $(PNR_RUN) scripts/power_sources.tcl
 
-# Hand-off views of one revision into build/views/LEVEL: make views VIEW_LEVEL=vlsu, vlsu_eco2
-# or vlsu_900.
+# Hand-off views of one revision into build/views/LEVEL: make views VIEW_LEVEL=vlsu, vlsu_eco2,
+# vlsu_900 or vlsu_lp.
 # Like the checks, they read the revision's final database and build nothing, so the flow's
 # stages are not prerequisites and a missing input fails.
 VIEW_LEVEL ?= vlsu
 VIEW_FROM_vlsu := $(PNR_DIR)/12_final
 VIEW_FROM_vlsu_eco2 := build/eco2/pnr/final
 VIEW_FROM_vlsu_900 := build/vlsu_900/pnr/12_final
+VIEW_FROM_vlsu_lp := build/vlsu_lp/pnr/12_final
 VIEW_SDC_vlsu_900 := constraints/vlsu_900_func.sdc
 VIEW_SDC = $(or $(VIEW_SDC_$(VIEW_LEVEL)),$(FUNC_SDC))
 VIEW_FROM = $(VIEW_FROM_$(VIEW_LEVEL))
@@ -146,7 +147,7 @@ VIEW_DIR = build/views/$(VIEW_LEVEL)
 VIEW_WORK = $(VIEW_DIR)/work
 
 views:
-	@test -n "$(VIEW_FROM)" || { echo "views: VIEW_LEVEL is vlsu, vlsu_eco2 or vlsu_900, not '$(VIEW_LEVEL)'"; exit 1; }
+	@test -n "$(VIEW_FROM)" || { echo "views: VIEW_LEVEL is vlsu, vlsu_eco2, vlsu_900 or vlsu_lp, not '$(VIEW_LEVEL)'"; exit 1; }
 	@for suffix in odb gds v; do test -s $(VIEW_FROM).$$suffix || { echo "views: $(VIEW_FROM).$$suffix is missing"; exit 1; }; done
 	rm -rf $(VIEW_DIR)
 	mkdir -p $(VIEW_DIR)/sdc $(VIEW_WORK)
@@ -169,17 +170,20 @@ views:
 # The project's own checks of the final database and netlists, for the targets that sign-off
 # does not measure. They read what the flow has built and build nothing, so a missing input
 # fails its check. Every check runs and prints one line, and the target fails if any failed.
-# LEVEL picks the revision: vlsu (the base), vlsu_eco1, vlsu_eco2 or the grade vlsu_900.
+# LEVEL picks the revision: vlsu (the base), vlsu_eco1, vlsu_eco2, the grade vlsu_900 or the
+# low-power revision vlsu_lp.
 .PHONY: checks
 LEVEL ?= vlsu
 LEVEL_DB_vlsu := $(PNR_DIR)/12_final
 LEVEL_DB_vlsu_eco1 := build/eco1/pnr/final
 LEVEL_DB_vlsu_eco2 := build/eco2/pnr/final
 LEVEL_DB_vlsu_900 := build/vlsu_900/pnr/12_final
+LEVEL_DB_vlsu_lp := build/vlsu_lp/pnr/12_final
 LEVEL_DESIGN_vlsu := design.json
 LEVEL_DESIGN_vlsu_eco1 := build/eco1/design.json
 LEVEL_DESIGN_vlsu_eco2 := build/eco2/design.json
 LEVEL_DESIGN_vlsu_900 := build/vlsu_900/design.json
+LEVEL_DESIGN_vlsu_lp := build/vlsu_lp/design.json
 LEVEL_SDC_vlsu_900 := constraints/vlsu_900_func.sdc
 LEVEL_DB = $(LEVEL_DB_$(LEVEL))
 LEVEL_SDC = $(or $(LEVEL_SDC_$(LEVEL)),$(FUNC_SDC))
@@ -196,7 +200,7 @@ define check
 endef
 
 checks:
-	@test -n "$(LEVEL_DB)" || { echo "checks: LEVEL is vlsu, vlsu_eco1, vlsu_eco2 or vlsu_900, not '$(LEVEL)'"; exit 1; }
+	@test -n "$(LEVEL_DB)" || { echo "checks: LEVEL is vlsu, vlsu_eco1, vlsu_eco2, vlsu_900 or vlsu_lp, not '$(LEVEL)'"; exit 1; }
 	@mkdir -p $(CHECKS_DIR); rm -f $(CHECKS_DIR)/failed; date +%s > $(CHECKS_DIR)/start; echo "checks of $(LEVEL)"
 	$(call check,floorplan,CHECK_DB=$(FINAL_DB) CHECK_STAGE=final $(PNR_RUN) scripts/check_floorplan.tcl)
 	$(call check,slvt,CHECK_DB=$(FINAL_DB) $(PNR_RUN) scripts/check_slvt.tcl)
@@ -206,7 +210,7 @@ checks:
 	$(call check,scan_shift,$(SCAN_FILES) $(PNR_RUN) scripts/scan_chains.tcl && $(SCAN_FILES) THREADS=$(THREADS) $(PIN) sh scripts/scan_shift.sh)
 	$(call check,reset_x,DESIGN_JSON=$(LEVEL_DESIGN_$(LEVEL)) RESET_X_OUT=$(CHECKS_DIR)/reset_x $(RESET_X_RUN) $(LEVEL_DB).v)
 	$(if $(filter vlsu_eco1 vlsu_eco2,$(LEVEL)),$(call check,grid_frozen,$(PIN) python3 scripts/check_grid_frozen.py signoff/$(LEVEL).toml))
-	$(if $(filter vlsu_900,$(LEVEL)),$(call check,drop_in,$(PIN) python3 scripts/check_dropin.py $(PNR_DIR)/12_final.def $(LEVEL_DB).def))
+	$(if $(filter vlsu_900 vlsu_lp,$(LEVEL)),$(call check,drop_in,$(PIN) python3 scripts/check_dropin.py $(PNR_DIR)/12_final.def $(LEVEL_DB).def))
 	@echo "checks: $$(( $$(date +%s) - $$(cat $(CHECKS_DIR)/start) )) s"
 	@test ! -f $(CHECKS_DIR)/failed || { echo "checks failed: $$(paste -sd ' ' $(CHECKS_DIR)/failed)"; exit 1; }
 
@@ -266,82 +270,103 @@ endef
 $(eval $(call eco_level,eco1))
 $(eval $(call eco_level,eco2))
 
-# 900 MHz speed grade (vlsu_900): the ECO revision's RTL implemented afresh at 1.111 ns with
-# the base's stage scripts, so the floorplan, pins, grid and clock plan are the base's. Its
-# synthesis and layout live in build/vlsu_900; the base's stages and results stay as they are.
+# Revisions implemented afresh from their own copy of the RTL with the base's stage scripts, so
+# that the floorplan, pins, grid and clock plan are the base's: the 900 MHz speed grade
+# (vlsu_900), the ECO revision's RTL at 1.111 ns, and the low-power revision (vlsu_lp), the
+# ECO revision with gated bank clocks at 1.25 ns. Each has its synthesis and layout in
+# build/LEVEL, and the base's stages and results stay as they are.
 GRADE_DIR := build/vlsu_900
 GRADE_PNR := $(GRADE_DIR)/pnr
 GRADE_SDC := constraints/vlsu_900_func.sdc
 GRADE_CONSTRAINTS := $(SDC_FILES) $(GRADE_SDC)
 GRADE_RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(GRADE_DIR)/design.json 2>/dev/null)
+vlsu_900_CONSTRAINTS := $(GRADE_CONSTRAINTS)
+vlsu_900_SYNTH_RUN = $(GRADE_SYNTH_RUN)
+vlsu_900_PNR_RUN = $(GRADE_PNR_RUN)
 
-$(STAMPS)/vlsu_900_rtl.hash: FORCE
-	$(call stamp,vlsu_900_rtl,$(RTL_FILES) $(wildcard eco/*.patch) scripts/eco_rtl.sh design.json,eco_rtl)
-$(GRADE_DIR)/design.json: $(STAMPS)/vlsu_900_rtl.hash
-	sh scripts/eco_rtl.sh vlsu_900
+LP_DIR := build/vlsu_lp
+LP_PNR := $(LP_DIR)/pnr
+vlsu_lp_CONSTRAINTS := $(SDC_FILES)
+vlsu_lp_SYNTH_RUN = $(call LEVEL_SYNTH_RUN,vlsu_lp)
+vlsu_lp_PNR_RUN = PNR_DIR=$(LP_PNR) SYNTH_NETLIST=$(LP_DIR)/synth/vlsu.v FUNC_SDC=$(FUNC_SDC) \
+	FROZEN_PINS=$(PNR_DIR)/1_pins.txt $(PNR_RUN)
 
-$(STAMPS)/vlsu_900_synth.hash: $(GRADE_DIR)/design.json FORCE
-	$(call stamp,vlsu_900_synth,$(GRADE_DIR)/design.json $(GRADE_DIR)/rtl/*.sv tools/synth.tcl $(GRADE_CONSTRAINTS),$(GRADE_SYNTH_RUN))
-$(GRADE_DIR)/synth/vlsu.v: $(STAMPS)/vlsu_900_synth.hash
-	@mkdir -p $(GRADE_DIR)/synth
-	@date +%s > $(GRADE_DIR)/synth/start
-	$(GRADE_SYNTH_RUN) > $(GRADE_DIR)/synth.log 2>&1 || { tail -20 $(GRADE_DIR)/synth.log; exit 1; }
-	@echo "vlsu_900 synth: $$(( $$(date +%s) - $$(cat $(GRADE_DIR)/synth/start) )) s"
-	@cat $(GRADE_DIR)/synth/summary.txt
-
-# $(call grade_stage,NUMBER_NAME,SCRIPT,INPUT)
-define grade_stage
-$(STAMPS)/vlsu_900_$(1).hash: $(3) FORCE
-	$$(call stamp,vlsu_900_$(1),flow/$(2).tcl flow/common.tcl $(GRADE_CONSTRAINTS) $(3),$$(GRADE_PNR_RUN))
-$(GRADE_PNR)/$(1).odb: $(STAMPS)/vlsu_900_$(1).hash
-	@mkdir -p $(GRADE_PNR)
-	@date +%s > $(GRADE_PNR)/$(1).start
-	$$(GRADE_PNR_RUN) flow/$(2).tcl > $(GRADE_PNR)/$(1).log 2>&1 || { tail -20 $(GRADE_PNR)/$(1).log; exit 1; }
-	@echo "vlsu_900 $(1): $$$$(( $$$$(date +%s) - $$$$(cat $(GRADE_PNR)/$(1).start) )) s"
+# $(call afresh_stage,LEVEL,NUMBER_NAME,SCRIPT,INPUT)
+define afresh_stage
+$(STAMPS)/$(1)_$(2).hash: $(4) FORCE
+	$$(call stamp,$(1)_$(2),flow/$(3).tcl flow/common.tcl $$($(1)_CONSTRAINTS) $(4),$$($(1)_PNR_RUN))
+build/$(1)/pnr/$(2).odb: $(STAMPS)/$(1)_$(2).hash
+	@mkdir -p build/$(1)/pnr
+	@date +%s > build/$(1)/pnr/$(2).start
+	$$($(1)_PNR_RUN) flow/$(3).tcl > build/$(1)/pnr/$(2).log 2>&1 || { tail -20 build/$(1)/pnr/$(2).log; exit 1; }
+	@echo "$(1) $(2): $$$$(( $$$$(date +%s) - $$$$(cat build/$(1)/pnr/$(2).start) )) s"
 endef
-$(eval $(call grade_stage,1_floorplan,floorplan,$(GRADE_DIR)/synth/vlsu.v $(PNR_DIR)/1_pins.txt))
-$(eval $(call grade_stage,2_pdn,pdn,$(GRADE_PNR)/1_floorplan.odb))
-$(eval $(call grade_stage,3_scan_swap,scan_swap,$(GRADE_PNR)/2_pdn.odb))
-$(eval $(call grade_stage,4_global_place,global_place,$(GRADE_PNR)/3_scan_swap.odb))
-$(eval $(call grade_stage,5_scan_stitch,scan_stitch,$(GRADE_PNR)/4_global_place.odb))
-$(eval $(call grade_stage,6_detail_place,detail_place,$(GRADE_PNR)/5_scan_stitch.odb))
-$(GRADE_PNR)/6_detail_place.def $(GRADE_PNR)/6_detail_place.v: $(GRADE_PNR)/6_detail_place.odb
-$(eval $(call grade_stage,7_cts,cts,$(GRADE_PNR)/6_detail_place.odb))
-$(eval $(call grade_stage,8_shift_hold,shift_hold,$(GRADE_PNR)/7_cts.odb))
-$(eval $(call grade_stage,9_global_route,global_route,$(GRADE_PNR)/8_shift_hold.odb))
-$(eval $(call grade_stage,10_detail_route,detail_route,$(GRADE_PNR)/9_global_route.odb))
-$(eval $(call grade_stage,11_eco,eco,$(GRADE_PNR)/10_detail_route.odb))
-$(eval $(call grade_stage,12_final,final,$(GRADE_PNR)/11_eco.odb))
-$(GRADE_PNR)/12_final.def $(GRADE_PNR)/12_final.v: $(GRADE_PNR)/12_final.odb
 
-$(GRADE_PNR)/reports/9_overflow.txt: $(GRADE_PNR)/9_global_route.odb
-	$(ROUTE_OVERFLOW) $(GRADE_PNR)/9_global_route.log > $@ || { echo "global route: no congestion table in the log"; rm -f $@; exit 1; }
-	@test "$$(cat $@)" = 0 || { echo "global route: $$(cat $@) tracks of overflow"; rm -f $@; exit 1; }
-$(STAMPS)/vlsu_900_10_detail_route.hash: $(GRADE_PNR)/reports/9_overflow.txt
+# $(call afresh_level,LEVEL): RTL copy, synthesis, layout stages, placed report and GDS of one level
+define afresh_level
+$(STAMPS)/$(1)_rtl.hash: FORCE
+	$$(call stamp,$(1)_rtl,$(RTL_FILES) $(wildcard eco/*.patch) scripts/eco_rtl.sh design.json,eco_rtl)
+build/$(1)/design.json: $(STAMPS)/$(1)_rtl.hash
+	sh scripts/eco_rtl.sh $(1)
 
-$(STAMPS)/vlsu_900_report_placed.hash: $(GRADE_PNR)/6_detail_place.odb FORCE
-	$(call stamp,vlsu_900_report_placed,flow/report_placed.tcl flow/common.tcl $(GRADE_CONSTRAINTS) $<,$(GRADE_PNR_RUN))
-$(GRADE_PNR)/reports/6_placed_timing.txt: $(STAMPS)/vlsu_900_report_placed.hash
-	$(GRADE_PNR_RUN) flow/report_placed.tcl > $(GRADE_PNR)/6_report_placed.log 2>&1 || { tail -20 $(GRADE_PNR)/6_report_placed.log; exit 1; }
-	@cat $@
+$(STAMPS)/$(1)_synth.hash: build/$(1)/design.json FORCE
+	$$(call stamp,$(1)_synth,build/$(1)/design.json build/$(1)/rtl/*.sv tools/synth.tcl $$($(1)_CONSTRAINTS),$$($(1)_SYNTH_RUN))
+build/$(1)/synth/vlsu.v: $(STAMPS)/$(1)_synth.hash
+	@mkdir -p build/$(1)/synth
+	@date +%s > build/$(1)/synth/start
+	$$($(1)_SYNTH_RUN) > build/$(1)/synth.log 2>&1 || { tail -20 build/$(1)/synth.log; exit 1; }
+	@echo "$(1) synth: $$$$(( $$$$(date +%s) - $$$$(cat build/$(1)/synth/start) )) s"
+	@cat build/$(1)/synth/summary.txt
 
-$(STAMPS)/vlsu_900_gds.hash: $(GRADE_PNR)/12_final.def FORCE
-	$(call stamp,vlsu_900_gds,flow/gds.py $<,$(GDS_RUN))
-$(GRADE_PNR)/12_final.gds: $(STAMPS)/vlsu_900_gds.hash
-	$(GDS_RUN) flow/gds.py $(GRADE_PNR)/12_final.def $@ > $(GRADE_PNR)/gds.log 2>&1 || { tail -20 $(GRADE_PNR)/gds.log; exit 1; }
+$$(eval $$(call afresh_stage,$(1),1_floorplan,floorplan,build/$(1)/synth/vlsu.v $(PNR_DIR)/1_pins.txt))
+$$(eval $$(call afresh_stage,$(1),2_pdn,pdn,build/$(1)/pnr/1_floorplan.odb))
+$$(eval $$(call afresh_stage,$(1),3_scan_swap,scan_swap,build/$(1)/pnr/2_pdn.odb))
+$$(eval $$(call afresh_stage,$(1),4_global_place,global_place,build/$(1)/pnr/3_scan_swap.odb))
+$$(eval $$(call afresh_stage,$(1),5_scan_stitch,scan_stitch,build/$(1)/pnr/4_global_place.odb))
+$$(eval $$(call afresh_stage,$(1),6_detail_place,detail_place,build/$(1)/pnr/5_scan_stitch.odb))
+build/$(1)/pnr/6_detail_place.def build/$(1)/pnr/6_detail_place.v: build/$(1)/pnr/6_detail_place.odb
+$$(eval $$(call afresh_stage,$(1),7_cts,cts,build/$(1)/pnr/6_detail_place.odb))
+$$(eval $$(call afresh_stage,$(1),8_shift_hold,shift_hold,build/$(1)/pnr/7_cts.odb))
+$$(eval $$(call afresh_stage,$(1),9_global_route,global_route,build/$(1)/pnr/8_shift_hold.odb))
+$$(eval $$(call afresh_stage,$(1),10_detail_route,detail_route,build/$(1)/pnr/9_global_route.odb))
+$$(eval $$(call afresh_stage,$(1),11_eco,eco,build/$(1)/pnr/10_detail_route.odb))
+$$(eval $$(call afresh_stage,$(1),12_final,final,build/$(1)/pnr/11_eco.odb))
+build/$(1)/pnr/12_final.def build/$(1)/pnr/12_final.v: build/$(1)/pnr/12_final.odb
 
-.PHONY: vlsu_900 vlsu_900-place path-classes
-vlsu_900-place: $(GRADE_PNR)/reports/6_placed_timing.txt
-vlsu_900: $(GRADE_PNR)/12_final.gds
+build/$(1)/pnr/reports/9_overflow.txt: build/$(1)/pnr/9_global_route.odb
+	$$(ROUTE_OVERFLOW) build/$(1)/pnr/9_global_route.log > $$@ || { echo "global route: no congestion table in the log"; rm -f $$@; exit 1; }
+	@test "$$$$(cat $$@)" = 0 || { echo "global route: $$$$(cat $$@) tracks of overflow"; rm -f $$@; exit 1; }
+$(STAMPS)/$(1)_10_detail_route.hash: build/$(1)/pnr/reports/9_overflow.txt
+
+$(STAMPS)/$(1)_report_placed.hash: build/$(1)/pnr/6_detail_place.odb FORCE
+	$$(call stamp,$(1)_report_placed,flow/report_placed.tcl flow/common.tcl $$($(1)_CONSTRAINTS) $$<,$$($(1)_PNR_RUN))
+build/$(1)/pnr/reports/6_placed_timing.txt: $(STAMPS)/$(1)_report_placed.hash
+	$$($(1)_PNR_RUN) flow/report_placed.tcl > build/$(1)/pnr/6_report_placed.log 2>&1 || { tail -20 build/$(1)/pnr/6_report_placed.log; exit 1; }
+	@cat $$@
+
+$(STAMPS)/$(1)_gds.hash: build/$(1)/pnr/12_final.def FORCE
+	$$(call stamp,$(1)_gds,flow/gds.py $$<,$$(GDS_RUN))
+build/$(1)/pnr/12_final.gds: $(STAMPS)/$(1)_gds.hash
+	$$(GDS_RUN) flow/gds.py build/$(1)/pnr/12_final.def $$@ > build/$(1)/pnr/gds.log 2>&1 || { tail -20 build/$(1)/pnr/gds.log; exit 1; }
+
+.PHONY: $(1) $(1)-place
+$(1)-place: build/$(1)/pnr/reports/6_placed_timing.txt
+$(1): build/$(1)/pnr/12_final.gds
+endef
+$(eval $(call afresh_level,vlsu_900))
+$(eval $(call afresh_level,vlsu_lp))
+
+.PHONY: path-classes
 
 # Worst setup paths by class of one stage's database, read and not built:
-# make path-classes CLASS_STAGE=6_detail_place CLASS_LEVEL=vlsu or vlsu_900
+# make path-classes CLASS_STAGE=6_detail_place CLASS_LEVEL=vlsu, vlsu_900 or vlsu_lp
 CLASS_STAGE ?= 6_detail_place
 CLASS_LEVEL ?= vlsu
 CLASS_RUN_vlsu = $(PNR_RUN)
 CLASS_RUN_vlsu_900 = $(GRADE_PNR_RUN)
+CLASS_RUN_vlsu_lp = $(vlsu_lp_PNR_RUN)
 path-classes:
-	@$(if $(CLASS_RUN_$(CLASS_LEVEL)),true,echo "path-classes: CLASS_LEVEL is vlsu or vlsu_900, not '$(CLASS_LEVEL)'"; exit 1)
+	@$(if $(CLASS_RUN_$(CLASS_LEVEL)),true,echo "path-classes: CLASS_LEVEL is vlsu, vlsu_900 or vlsu_lp, not '$(CLASS_LEVEL)'"; exit 1)
 	@mkdir -p build
 	CLASS_STAGE=$(CLASS_STAGE) $(CLASS_RUN_$(CLASS_LEVEL)) scripts/path_classes.tcl > build/path_classes.log 2>&1 || { tail -5 build/path_classes.log; exit 1; }
 	@sed -n '/^path classes/,$$p' build/path_classes.log
@@ -353,11 +378,11 @@ path-classes:
 # flow keeps its own thread count, so that its results repeat. SIGNOFF_FLAGS=--record renews
 # each level's figures in runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-SIGNOFF_LEVELS ?= vlsu vlsu_eco1 vlsu_eco2 vlsu_900
+SIGNOFF_LEVELS ?= vlsu vlsu_eco1 vlsu_eco2 vlsu_900 vlsu_lp
 SIGNOFF_JOBS ?= 2
 SIGNOFF_CORES ?= $(CORES)
 SIGNOFF_THREADS ?= $(THREADS)
-signoff: $(FINAL_GDS) eco1 eco2 vlsu_900
+signoff: $(FINAL_GDS) eco1 eco2 vlsu_900 vlsu_lp
 	@rm -f build/signoff/verdicts.txt
 	@status=0; echo $(SIGNOFF_LEVELS) | tr ' ' '\n' | \
 	 MAKE="$(MAKE)" CORES=$(SIGNOFF_CORES) THREADS=$(SIGNOFF_THREADS) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" \
@@ -421,13 +446,15 @@ ci-function:
 ci-flow: place check-floorplan equivalence early
 
 # One level's lock, design and bench checks, and its early checks on the synthesized netlist:
-# make ci-bench-vlsu_eco1, ci-early-vlsu_eco1 (vlsu_eco1, vlsu_eco2 or vlsu_900)
+# make ci-bench-vlsu_eco1, ci-early-vlsu_eco1 (vlsu_eco1, vlsu_eco2, vlsu_900 or vlsu_lp)
 CI_DESIGN_vlsu_eco1 := build/eco1/design.json
 CI_DESIGN_vlsu_eco2 := build/eco2/design.json
 CI_DESIGN_vlsu_900 := $(GRADE_DIR)/design.json
+CI_DESIGN_vlsu_lp := $(LP_DIR)/design.json
 CI_NETLIST_vlsu_eco1 := build/eco1/synth/vlsu.v
 CI_NETLIST_vlsu_eco2 := build/eco2/synth/vlsu.v
 CI_NETLIST_vlsu_900 := $(GRADE_DIR)/synth/vlsu.v
+CI_NETLIST_vlsu_lp := $(LP_DIR)/synth/vlsu.v
 ci-bench-%:
 	@test -n "$(CI_DESIGN_$*)" || { echo "ci: no level $*"; exit 1; }
 	$(MAKE) --no-print-directory $(CI_DESIGN_$*)

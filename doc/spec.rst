@@ -1089,6 +1089,121 @@ cycles, because the grade has no RTL change. The trial that showed this is
 run record 021.
 
 
+Low-power revision
+------------------
+
+The ECO revision spends most of its power on clock edges that do nothing.
+Each bank's two clock pins take 1.345 pJ on every edge, so a bank draws
+4.30 mW from its Liberty view whether it is read, written or idle, and the 16
+banks give 71.0 mW of the ECO revision's 104.2 mW on the workload (run record
+020). The low-power revision, ``vlsu_lp``, has the ECO revision's function,
+ports and latencies, and gates each bank clock pin so that it gets an edge only
+in a cycle in which its port reads or writes. It is implemented afresh at
+1.25 ns in the base's outline, pins, pin order, bank places, power grid and
+clock plan, so that it drops into the same place in the chip's floorplan as
+the 900 MHz grade does. Its limits are the ECO revision's, with a bound of
+70.0 mW on the workload's power.
+
+Gates
+~~~~~
+
+The bank wrapper (``vlsu_sram_128x64``) puts a clock gate (``vlsu_clock_gate``,
+the kit's ICG) in front of each clock pin. The enable of each gate is the
+enable of its own port, which the macro also samples, so the gate and the macro
+see the same signal in the same cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 40 36
+
+   * - Gate
+     - Pin
+     - Enable in the load buffer
+     - Enable in the store buffer
+   * - ``u_read_gate``
+     - ``rclk``
+     - the bank's word is read by the access that the load align takes in
+       this cycle (``l1_advance`` and the access's word range)
+     - a complete line is read for its L2 write in this cycle
+       (``w1_store_read``, all eight banks)
+   * - ``u_write_gate``
+     - ``wclk``
+     - a fill is written in this cycle (all eight banks), or a forwarding
+       record is written into this bank
+     - register data with at least one byte enable in this bank is written
+       in this cycle
+
+Every enable is formed in the cycle of the access, from registers of that
+cycle, exactly as the macro's ``ren_in`` and ``wen_in`` are. The gate's latch
+is open while the clock is low, so the enable of cycle n decides whether the
+rising edge that ends cycle n reaches the pin. That is the edge at which the
+macro samples its enable, address and data. An edge is left out only in a
+cycle whose enable is low. At such an edge the macro changes nothing, because
+its read data changes only on a read and its rows only on a write. The
+revision is therefore cycle for cycle the ECO revision at every port. The read
+data of a bank stays as the last read left it, as it does in the ECO revision,
+and the load align and the store line read register take it in the cycle
+after the read.
+
+Scan shift, reset and capture
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scan_en`` drives the test pin of both gates, as it does at every other gate.
+In shift both pins get every edge, so the banks see the ECO revision's clocks.
+Their enables then come from flops that are shifting, and a bank's contents
+are not kept across a scan test, in any revision. In capture cycles, with
+``scan_en`` low, the gates follow their enables.
+
+Every bank enable is the output of a valid register (``l1_valid``,
+``w1_valid``, the L2 response and forwarding valids, the store crossbar's
+output valid) combined with other terms, and the internal reset clears these
+registers at its first edge. From the second cycle of the internal reset until
+the first access after it, no bank pin gets an edge. An access in the cycle in
+which the internal reset rises still gets its edge, and its write lands in a
+slot that the reset then frees, as in the ECO revision. The macros have no
+reset and need no edge to leave it, so the first access after reset is timed
+and clocked like any other.
+
+Place on the tree
+~~~~~~~~~~~~~~~~~
+
+The base hangs each bank's two clock pins on a leaf buffer of its own beside
+the bank, balanced against the register leaves. In ``vlsu_lp`` the two gates
+take that buffer's place, 2.5 um into the channel beside their pins, and the
+tree drives their clock pins as it drove the buffer. Each gate drives one pin
+of 25 fF. The flow sizes each gate (``ICGx1`` to ``ICGx5``) so that its pin's
+late arrival at SS comes nearest the mean of the register arrivals with a
+slew under the 60 ps limit at TT, and puts up to two ``BUFx2`` in front of a
+gate whose pin is still more than 8 ps early, as it does for the base's bank
+leaves. The bank pins thus arrive where the base's do, and the clock report
+holds every bank pin within the span of the register arrivals.
+
+Enable timing
+~~~~~~~~~~~~~
+
+The gate's clock pin is one gate delay ahead of the bank pin, and its latch
+needs the enable one setup time before that edge. An enable therefore has
+less time than the macro pin that it also drives. With a 25 ps gate at SS and
+a 20 ps enable setup, planned from the kit's view, the enable must arrive
+within 1,250 - 35 - 20 - 25 = 1,170 ps of the register clock, against about
+1,190 ps at the macro's ``ren_in``. The enables come from registers in the
+line generator, the L2 interface, the mirror and the store crossbar through a
+few gates, which leaves them several hundred picoseconds of slack (the trial
+in run record 025 gives the figures). Hold at the gate is checked against its
+early clock and is easier than at the macro pin.
+
+Power
+~~~~~
+
+A clock pin that is enabled in a fraction d of the cycles draws
+2 x 1.345 pJ x 800 MHz x d = 2.15 d mW. The other parts of a bank stay as in
+the ECO revision: 0.13 mW of leakage in the view and the specification's
+1.5 mW per macro, which the power and drop checks add to every bank whatever
+its clock does. The 16 banks thus cost at least 16 x 1.63 = 26.1 mW, and the
+gated clock pins add 2.15 mW for each pin-cycle share. The gates, their
+enables and the leaf changes add less than 0.1 mW.
+
+
 Related documents
 -----------------
 

@@ -6,7 +6,9 @@ set block [ord::get_db_block]
 # Bank leaves. Both clock pins of a bank load 50 fF, which would slow a shared leaf past the
 # clock slew limit, so each bank's pins move off the clock net to a leaf buffer of their own
 # in the channel beside them. The tree builder then balances these buffers as gates, against
-# the register leaves, and no port register hangs on them.
+# the register leaves, and no port register hangs on them. Where each pin already has a clock
+# gate of its own (vlsu_lp), the gates stand beside their pins and each drives a leaf buffer
+# for its one pin, so that the gate sees a small load and the leaf can be sized as in the base.
 set clock_net [[$block findBTerm clk] getNet]
 set leaf_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -14,6 +16,29 @@ foreach bank [$block getInsts] {
     if {[[$bank getMaster] getName] ne $macro_master} continue
     set read [$bank findITerm rclk]
     set write [$bank findITerm wclk]
+    set side [expr {[$bank getOrient] eq "MY" ? 1 : -1}]
+    set gated 0
+    foreach pin [list $read $write] {
+        set gated_net [$pin getNet]
+        set driver [$gated_net getFirstOutput]
+        if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} continue
+        set gate [$driver getInst]
+        lassign [$pin getAvgXY] found x y
+        $gate setLocation [expr {$x + $side * round(3.5 * $dbu)}] $y
+        $gate setPlacementStatus PLACED
+        set name [string map {. _ [ _ ] _ \\ {}} [$bank getName]]_[[$pin getMTerm] getName]_clock
+        set buffer [odb::dbInst_create $block $leaf_master ${name}_buffer]
+        set net [odb::dbNet_create $block $name]
+        $net setSigType CLOCK
+        $pin disconnect
+        [$buffer findITerm A] connect $gated_net
+        [$buffer findITerm Y] connect $net
+        $pin connect $net
+        $buffer setLocation [expr {$x + $side * round(2.0 * $dbu)}] $y
+        $buffer setPlacementStatus PLACED
+        incr gated
+    }
+    if {$gated} continue
     lassign [$read getAvgXY] found x y
     set name [string map {. _ [ _ ] _ \\ {}} [$bank getName]]_clock
     set buffer [odb::dbInst_create $block $leaf_master ${name}_buffer]
@@ -25,7 +50,6 @@ foreach bank [$block getInsts] {
     [$buffer findITerm Y] connect $net
     $read connect $net
     $write connect $net
-    set side [expr {[$bank getOrient] eq "MY" ? 1 : -1}]
     $buffer setLocation [expr {$x + $side * round(2.5 * $dbu)}] $y
     $buffer setPlacementStatus PLACED
 }
@@ -60,12 +84,15 @@ proc late_arrival {iterm} { get_property [sta::db_to_sta_pin $iterm] arrival_max
 proc late_slew {iterm} { expr {1e12 * [[sta::db_to_sta_pin $iterm] slew rise max]} }
 proc size_leaf {leaf pin mean} {
     set best ""
-    foreach size {BUFx3 BUFx4 BUFx6f BUFx8 BUFx10 BUFx12 BUFx16f} {
-        replace_cell [get_cells [$leaf getName]] ${size}_ASAP7_75t_L
+    set sizes {BUFx3 BUFx4 BUFx6f BUFx8 BUFx10 BUFx12 BUFx16f}
+    if {[string match ICG* [[$leaf getMaster] getName]]} { set sizes {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5} }
+    set cell [sta::db_to_sta_inst $leaf]
+    foreach size $sizes {
+        replace_cell $cell ${size}_ASAP7_75t_L
         set gap [expr {abs([late_arrival $pin] - $mean)}]
         if {[late_slew $pin] < 60.0 && ($best eq "" || $gap < [lindex $best 1])} { set best [list $size $gap] }
     }
-    replace_cell [get_cells [$leaf getName]] [lindex $best 0]_ASAP7_75t_L
+    replace_cell $cell [lindex $best 0]_ASAP7_75t_L
     return [lindex $best 0]
 }
 set arrivals {}
@@ -85,15 +112,37 @@ foreach inst [$block getInsts] {
 dict for {name entry} $bank_leaves {
     lassign $entry leaf pin
     set size [size_leaf $leaf $pin $mean]
+    set input [expr {[string match ICG* $size] ? "CLK" : "A"}]
     for {set delays 0} {$delays < 2 && $mean - [late_arrival $pin] > 8.0} {incr delays} {
-        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $name/A] \
-            -buffer_name ${name}_delay -net_name ${name}_delay
-        set_dont_touch [get_cells [[[[[$leaf findITerm A] getNet] getFirstOutput] getInst] getName]]
+        set delay_name ${name}_delay
+        if {$input eq "CLK"} {
+            set delay_name [string map {. _ [ _ ] _ \\ {}} [[$pin getInst] getName]]_[[$pin getMTerm] getName]_${delays}_clock_delay
+        }
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [sta::db_to_sta_pin [$leaf findITerm $input]] \
+            -buffer_name $delay_name -net_name $delay_name
+        set_dont_touch [sta::db_to_sta_inst [[[[$leaf findITerm $input] getNet] getFirstOutput] getInst]]
         set size [size_leaf $leaf $pin $mean]
     }
-    set_dont_touch [get_cells $name]
-    puts [format "cts: %s on %s after %d delay buffers, %.1f ps from the register mean at SS" \
-        [[$pin getInst] getName]/[[$pin getMTerm] getName] $size $delays [expr {[late_arrival $pin] - $mean}]]
+
+    # A gated pin that is still more than 8 ps late takes its gate's clock from the tree one
+    # level up, which is about 40 ps earlier, and its leaf is sized again.
+    set raised 0
+    set gate [[[$leaf findITerm $input] getNet] getFirstOutput]
+    if {[late_arrival $pin] - $mean > 8.0 && $gate ne "NULL" && [string match ICG* [[[$gate getInst] getMaster] getName]]} {
+        set gate_clock [[$gate getInst] findITerm CLK]
+        set upper [[[$gate_clock getNet] getFirstOutput] getInst]
+        if {[string match BUF* [[$upper getMaster] getName]]} {
+            set upper_net [[$upper findITerm A] getNet]
+            $gate_clock disconnect
+            $gate_clock connect $upper_net
+            set size [size_leaf $leaf $pin $mean]
+            set raised 1
+        }
+    }
+    set_dont_touch [sta::db_to_sta_inst $leaf]
+    puts [format "cts: %s on %s after %d delay buffers%s, %.1f ps from the register mean at SS" \
+        [[$pin getInst] getName]/[[$pin getMTerm] getName] $size $delays [expr {$raised ? " with its gate raised" : ""}] \
+        [expr {[late_arrival $pin] - $mean}]]
 }
 detailed_placement
 

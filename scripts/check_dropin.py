@@ -1,5 +1,6 @@
-"""Drop-in check of a speed grade's final DEF against the base's (make checks LEVEL=vlsu_900):
-die, pins, bank places and the power grid must be the base's exactly. It failed as it should on
+"""Drop-in check of a revision implemented afresh (make checks LEVEL=vlsu_900 or vlsu_lp):
+its final DEF against the base's.
+Die, pins, bank places and the power grid must be the base's exactly. It failed as it should on
 a copy of the grade's DEF with one pin moved by one database unit, and on one with a VDD
 strap removed."""
 import re

@@ -72,7 +72,7 @@ proc fill_classes {inst} {
         lappend classes "other synthesized logic"
     }
     if {[$master getType] eq "CORE_WELLTAP"} { lappend classes taps }
-    if {[regexp {^clkbuf_|_clock_buffer$} $name] && [drives_clock $inst]} { lappend classes "clock tree" }
+    if {[regexp {^clkbuf_|_clock_buffer$|_clock_delay$} $name] && [drives_clock $inst]} { lappend classes "clock tree" }
     if {[regexp {^(input|output)\d+$} $name] && [on_port $inst]} { lappend classes "port buffers" }
     if {[regexp {^(rebuffer|load_slew|wire)\d+$} $name] || ([string match CORE_TIE* [$master getType]] && [regexp {_\d+$} $name])} {
         lappend classes "setup repair"

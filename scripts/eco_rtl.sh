@@ -1,12 +1,14 @@
 #!/bin/sh
 # Copy of the frozen RTL with the ECO patches up to LEVEL applied, and its design description.
-# The 900 MHz grade (vlsu_900) takes the ECO revision's RTL at its own period and constraints.
+# The 900 MHz grade (vlsu_900) takes the ECO revision's RTL at its own period and constraints,
+# and the low-power revision (vlsu_lp) the ECO revision's RTL with gated bank clocks.
 # Files are rewritten only where their content changes, so stamps downstream stay valid.
 level=$1
 case "$level" in
   eco1) patches="eco/eco1.patch"; revision=1 ;;
   eco2) patches="eco/eco1.patch eco/eco2.patch"; revision=2 ;;
   vlsu_900) patches="eco/eco1.patch eco/eco2.patch"; revision=2 ;;
+  vlsu_lp) patches="eco/eco1.patch eco/eco2.patch eco/lp.patch"; revision=2 ;;
   *) echo "FAIL unknown ECO level '$level'"; exit 1 ;;
 esac
 out=build/$level
