@@ -214,6 +214,15 @@ checks:
 	@echo "checks: $$(( $$(date +%s) - $$(cat $(CHECKS_DIR)/start) )) s"
 	@test ! -f $(CHECKS_DIR)/failed || { echo "checks failed: $$(paste -sd ' ' $(CHECKS_DIR)/failed)"; exit 1; }
 
+# Hold buffers of a revision's final database by the class of the ends they serve:
+# make hold-buffers LEVEL=vlsu_eco2. It reads the database and builds nothing.
+.PHONY: hold-buffers
+hold-buffers:
+	@test -n "$(LEVEL_DB)" || { echo "hold-buffers: no level '$(LEVEL)'"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)
+	CHECK_DB=$(FINAL_DB) FUNC_SDC=$(LEVEL_SDC) $(PNR_RUN) scripts/hold_buffers.tcl > $(CHECKS_DIR)/hold_buffers.log 2>&1 || { tail -5 $(CHECKS_DIR)/hold_buffers.log; exit 1; }
+	@grep '^hold buffers' $(CHECKS_DIR)/hold_buffers.log
+
 # ECO levels. Each starts from the final database of the level below: the patched RTL is
 # synthesized for the equivalence checks, the ECO's added logic on its own, and the change,
 # its route and repair, fill and the GDS follow as stages of their own.

@@ -29,6 +29,7 @@ set classes [list \
     [list "C2 compare and reduction" {} [get_pins {u_order.verdict*/D}]] \
     [list "bank inputs" {} [get_pins -of_objects $banks -filter "direction == input"]] \
     [list "bank outputs" $banks {}] \
+    [list "bank gate enables" {} [get_pins -quiet {u_load_buf.g_bank*.u_bank.u_*_gate.u_cell/ENA u_store_buf.g_bank*.u_bank.u_*_gate.u_cell/ENA}]] \
     [list "input ports" [all_inputs -no_clocks] {}] \
     [list "output ports" {} [all_outputs]] \
     [list "whole design" {} {}] \
@@ -54,6 +55,11 @@ puts "path classes: stage $stage, func at SS, parasitics from $source"
 puts [format "%-26s %9s %9s %7s  %-14s %s" class worst_ps endpoints short "cells L/SL/R" "worst path"]
 foreach class $classes {
     lassign $class name from to
+    # Only the low-power revision gates its bank clocks.
+    if {$name eq "bank gate enables" && ![llength $to]} {
+        puts [format "%-26s %9s  no bank clock gates at this level" $name -]
+        continue
+    }
     set options [list -path_delay max -group_path_count 100000 -endpoint_path_count 1]
     if {[llength $from]} { lappend options -from $from } elseif {$name ne "whole design" && ![llength $to]} { error "path classes: $name matches no pin" }
     if {[llength $to]} { lappend options -to $to }
