@@ -379,3 +379,60 @@ of the period. It therefore had no review of its own. Its trial (run record
 021) took each class of path that the shorter period binds through
 placement and routing, and its sign-off (run record 022) checked the budgets,
 hold at FF and the drop at its own frequency.
+
+The low-power revision
+----------------------
+
+The low-power revision gates the bank clocks, which changes the clock plan,
+so its section of the specification had a review of its own. The reviewer had
+no part in the revision and got the requirements and that section, with the
+rest of the specification, the interface specification and the kit's views
+to work cases from. The hunt was for faults between gating, reset, scan, the
+read data hold and the bank timing. Two faults were shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 28 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - L1
+     - The enable budget at the gate used a 25 ps gate and 20 ps of enable
+       setup, which no corner of the kit's view gives (47 to 57 ps of setup
+       and a 56 ps ``ICGx5`` at SS). An enable that arrives 1,120 ps after
+       the register mean would pass by 50 ps on the plan's figures and fail
+       by about 18 ps, while the same path meets ``ren_in`` by 40 ps.
+     - Medium
+     - The specification gives the lead of the gate's clock and the setup
+       from the kit's view and from the trial. The gates stay small, a leaf
+       buffer drives the pin, and the path class report has the enables as
+       a class of their own.
+     - Path classes of ``vlsu_lp`` at placement and after routing (run
+       record 025: worst enable +431.8 and +371.1 ps at SS); sign-off's
+       slack check, which times every gate's enable at SS and FF (run
+       record 026)
+   * - L2
+     - A gate cannot drive its 25 fF pin within the limits. ``ICGx1`` and
+       ``ICGx2`` leave 146 and 75 ps of slew at TT against 60 ps, and
+       ``ICGx5`` takes 56 ps at SS, about 16 ps more than the base's
+       ``BUFx16f`` leaf. The plan corrected only early pins, so a late pin
+       could fall outside the span of the register arrivals.
+     - Low
+     - Each gate drives a leaf buffer of its own, sized as in the base, and
+       a pin still more than 8 ps late takes its gate's clock one level up
+       the tree.
+     - The tree stage's log of every bank pin against the register mean
+       (run record 025: -5.0 to +1.0 ps at SS); the clock report of
+       ``make checks LEVEL=vlsu_lp`` at SS, TT and FF, which holds every bank
+       pin inside the span of the register arrivals
+
+The reviewer also worked through and found sound: that the enable of cycle n
+decides the edge that ends cycle n; that a dropped edge is one at which the
+macro changes nothing, so the revision matches the ECO revision at every
+port; the read data hold; reset, including an access in the cycle the
+internal reset rises and the gate's latch at power-up; scan shift and
+capture; hold at the gate; and the power arithmetic. The locked testbench
+passing on ``vlsu_lp`` covers the first two (run record 026).

@@ -1168,29 +1168,37 @@ Place on the tree
 ~~~~~~~~~~~~~~~~~
 
 The base hangs each bank's two clock pins on a leaf buffer of its own beside
-the bank, balanced against the register leaves. In ``vlsu_lp`` the two gates
-take that buffer's place, 2.5 um into the channel beside their pins, and the
-tree drives their clock pins as it drove the buffer. Each gate drives one pin
-of 25 fF. The flow sizes each gate (``ICGx1`` to ``ICGx5``) so that its pin's
-late arrival at SS comes nearest the mean of the register arrivals with a
-slew under the 60 ps limit at TT, and puts up to two ``BUFx2`` in front of a
-gate whose pin is still more than 8 ps early, as it does for the base's bank
-leaves. The bank pins thus arrive where the base's do, and the clock report
-holds every bank pin within the span of the register arrivals.
+the bank, balanced against the register leaves. In ``vlsu_lp`` each pin has a
+gate and a leaf buffer of its own, both beside the pin in the channel, and the
+tree drives the gates' clock pins as it drove the base's leaf buffers. A gate
+cannot drive the 25 fF pin itself. At SS an ``ICGx5`` takes 56 ps to do so and
+an ``ICGx1`` leaves a 146 ps slew at TT, against the 60 ps limit. A gate that
+drives only a buffer's input stays small and fast, and the leaf buffer is sized
+as in the base (``BUFx3`` to ``BUFx16f``), so that its pin's late arrival at
+SS comes nearest the mean of the register arrivals with a slew under 60 ps at
+TT. A pin still more than 8 ps early gets up to two ``BUFx2`` in front of its
+leaf. A pin still more than 8 ps late takes its gate's clock from the tree one
+level up, about 40 ps earlier, and its leaf is sized again. The clock report
+holds every bank pin within the span of the register arrivals at every corner.
 
 Enable timing
 ~~~~~~~~~~~~~
 
-The gate's clock pin is one gate delay ahead of the bank pin, and its latch
-needs the enable one setup time before that edge. An enable therefore has
-less time than the macro pin that it also drives. With a 25 ps gate at SS and
-a 20 ps enable setup, planned from the kit's view, the enable must arrive
-within 1,250 - 35 - 20 - 25 = 1,170 ps of the register clock, against about
-1,190 ps at the macro's ``ren_in``. The enables come from registers in the
-line generator, the L2 interface, the mirror and the store crossbar through a
-few gates, which leaves them several hundred picoseconds of slack (the trial
-in run record 025 gives the figures). Hold at the gate is checked against its
-early clock and is easier than at the macro pin.
+The gate's clock pin is one gate and one leaf buffer ahead of the bank pin,
+67 to 76 ps at SS in the trial (run record 025), and the gate's latch needs
+the enable a setup time before that edge. The macro's ``ren_in`` wants 50 ps
+before its own edge, or 55 ps with sign-off's 10% derate on the macro. An
+enable that also drives the macro pin thus loses the clock lead less the
+difference of the two setup times. On the worst enable path of the trial's
+placement that came to 38.4 ps: 431.8 ps of slack at the gate against 470.2
+ps at ``ren_in``. A large gate would cost more, since the kit's view gives
+47 to 57 ps of enable setup at SS for ``ICGx3`` to ``ICGx5``, so the flow
+keeps the gates small and lets the leaf buffer drive the pin. The enables
+come from registers in the line generator, the L2 interface, the mirror and
+the store crossbar through a few gates, and after routing the worst of the 32
+had 371.1 ps of slack at SS (run record 025). Hold at the gate is checked
+against its early clock and is easier than at the macro pin, whose inputs
+want about 50 ps of hold at FF.
 
 Power
 ~~~~~

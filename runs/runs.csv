@@ -23,3 +23,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 022,2026-12-20,dc0cc11,sign-off,0.0,0.0,2.2,0,0,9802.7,"release 1.2 run, make signoff limited to vlsu_900 from an empty build folder: SIGNOFF PASS vlsu_900 (29), every project check passes; setup +45.7 ps, hold +2.2 ps after a 5 ps pad (+0.1 ps with 3 ps); 113.5 mW at 900 MHz; drop 1.91% and 2.38%; base and ECO levels rebuilt to the same layouts as run 020"
 023,2026-12-20,278f6ba,hand-off views,,,,,,,"900 MHz grade by make views on its final layout: LEF of 2087 pins, the same file as the ECO revision's; Liberty at SS, TT and FF with clk to l2_req_valid 586.0, 426.6 and 333.5 ps late, without derates, and minimum periods of 1073.7, 773.4 and 609.9 ps against 1111; three SPEF of 59965 nets and 92.64 pF each; 57052 instances"
 024,2026-12-20,0fcb3f7,CI,,,,,,,"make ci alone on a clean clone with an empty HOME: passed in 1233 s (20.6 min) in four lanes; the base mutants end at 1228 s, the other lanes after 12.5 to 16.1 min"
+025,2026-12-21,c5d0ba5,detailed route,0.0,0.0,2.8,0,0,,"low-power revision trial: ECO revision RTL with gated bank clocks, 46646 cells; a gate driving its 25 fF pin landed up to 15 ps late, so each gate drives a leaf buffer, and every bank pin lands within -5.0 to +1.0 ps of the register mean; placed +119.4 ps, worst gate enable +431.8 ps placed and +371.1 ps routed; to the GDS at +90.3 ps setup and +2.8 ps hold on the flow extraction, 0 overflow, 0 routing markers"

@@ -74,7 +74,7 @@ proc fill_classes {inst} {
     if {[$master getType] eq "CORE_WELLTAP"} { lappend classes taps }
     if {[regexp {^clkbuf_|_clock_buffer$|_clock_delay$} $name] && [drives_clock $inst]} { lappend classes "clock tree" }
     if {[regexp {^(input|output)\d+$} $name] && [on_port $inst]} { lappend classes "port buffers" }
-    if {[regexp {^(rebuffer|load_slew|wire)\d+$} $name] || ([string match CORE_TIE* [$master getType]] && [regexp {_\d+$} $name])} {
+    if {[regexp {^(rebuffer|load_slew|max_cap|wire)\d+$} $name] || ([string match CORE_TIE* [$master getType]] && [regexp {_\d+$} $name])} {
         lappend classes "setup repair"
     }
     if {[regexp {^hold\d+$} $name]} { lappend classes "hold buffers" }
