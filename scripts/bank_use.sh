@@ -70,8 +70,8 @@ import re, sys
 
 log, plusargs, split = sys.argv[1:4]
 pattern = re.compile(r"^bank_use (\S+)\.u_bank_use (run|first|second) ((?:\w+=\d+ ?)+)$")
-fields = ["cycles", "read", "write", "write_empty", "wasted", "overwritten", "unread_at_end",
-          "read_unwritten", "read_repeated"]
+fields = ["cycles", "read", "write", "write_empty", "write_partial", "wasted", "overwritten", "unread_at_end",
+          "wasted_partial", "read_unwritten", "read_repeated"]
 rows = {}
 for line in open(log):
     if not line.startswith("bank_use "):
@@ -100,21 +100,22 @@ for phase in phases:
     cycles = rows[("u_load_buf", 0, phase)]["cycles"]
     print(f"{plusargs}, {titles[phase]}: {cycles} cycles")
     print(f"{'bank':<8} {'port':<5} {'enabled':>8} {'percent':>8} {'wasted':>7} {'overwr.':>7} {'unread':>7} "
-          f"{'empty':>6} {'unwrit.':>7} {'repeat':>7}")
+          f"{'partial':>7} {'empty':>6} {'w.part.':>7} {'unwrit.':>7} {'repeat':>7}")
     for buffer, short in (("u_load_buf", "load"), ("u_store_buf", "store")):
         for w in range(8):
             r = rows[(buffer, w, phase)]
             if r["cycles"] != cycles:
                 sys.exit("bank use: FAIL, banks counted different numbers of cycles")
             print(f"{short + ' ' + str(w):<8} {'read':<5} {r['read']:>8} {100 * r['read'] / cycles:>7.2f}% "
-                  f"{'':>7} {'':>7} {'':>7} {'':>6} {r['read_unwritten']:>7} {r['read_repeated']:>7}")
+                  f"{'':>7} {'':>7} {'':>7} {'':>7} {'':>6} {'':>7} {r['read_unwritten']:>7} {r['read_repeated']:>7}")
             print(f"{'':<8} {'write':<5} {r['write']:>8} {100 * r['write'] / cycles:>7.2f}% {r['wasted']:>7} "
-                  f"{r['overwritten']:>7} {r['unread_at_end']:>7} {r['write_empty']:>6}")
+                  f"{r['overwritten']:>7} {r['unread_at_end']:>7} {r['wasted_partial']:>7} {r['write_empty']:>6} {r['write_partial']:>7}")
         total = {name: sum(rows[(buffer, w, phase)][name] for w in range(8)) for name in fields}
         print(f"{short + ' all':<8} {'read':<5} {total['read']:>8} {100 * total['read'] / (8 * cycles):>7.2f}% "
-              f"{'':>7} {'':>7} {'':>7} {'':>6} {total['read_unwritten']:>7} {total['read_repeated']:>7}")
+              f"{'':>7} {'':>7} {'':>7} {'':>7} {'':>6} {'':>7} {total['read_unwritten']:>7} {total['read_repeated']:>7}")
         print(f"{'':<8} {'write':<5} {total['write']:>8} {100 * total['write'] / (8 * cycles):>7.2f}% "
-              f"{total['wasted']:>7} {total['overwritten']:>7} {total['unread_at_end']:>7} {total['write_empty']:>6}")
+              f"{total['wasted']:>7} {total['overwritten']:>7} {total['unread_at_end']:>7} {total['wasted_partial']:>7} "
+              f"{total['write_empty']:>6} {total['write_partial']:>7}")
     print()
 PY
 status=$?

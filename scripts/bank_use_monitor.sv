@@ -13,6 +13,7 @@ module bank_use_monitor (
     longint reads;
     longint writes;
     longint writes_empty;
+    longint writes_partial;
     longint reads_unwritten;
     longint reads_repeated;
   } counts_t;
@@ -26,6 +27,7 @@ module bank_use_monitor (
   // writer (0 for none since the start of the run). A read marks the last writers of its row.
   int unsigned writer [128][8];
   bit          writer_read [$];
+  bit          writer_partial [$];
   bit          row_written [128];
   bit          row_fresh [128];
   int unsigned writes_at_mark;
@@ -66,6 +68,9 @@ module bank_use_monitor (
     if (write_enable === 1'b1) begin
       counts.writes++;
       writer_read.push_back(1'b0);
+      writer_partial.push_back(write_be != 8'hff);
+      if (write_be != 8'hff)
+        counts.writes_partial++;
       if (write_be == 8'h00)
         counts.writes_empty++;
       else begin
@@ -85,10 +90,11 @@ module bank_use_monitor (
   end
 
   // report
-  function automatic void report(string scope, string phase, counts_t c, longint overwritten, longint unread);
-    $display("bank_use %s %s cycles=%0d read=%0d write=%0d write_empty=%0d wasted=%0d overwritten=%0d unread_at_end=%0d read_unwritten=%0d read_repeated=%0d",
-             scope, phase, c.cycles, c.reads, c.writes, c.writes_empty, overwritten + unread, overwritten, unread,
-             c.reads_unwritten, c.reads_repeated);
+  function automatic void report(string scope, string phase, counts_t c, longint overwritten, longint unread,
+                                 longint partial);
+    $display("bank_use %s %s cycles=%0d read=%0d write=%0d write_empty=%0d write_partial=%0d wasted=%0d overwritten=%0d unread_at_end=%0d wasted_partial=%0d read_unwritten=%0d read_repeated=%0d",
+             scope, phase, c.cycles, c.reads, c.writes, c.writes_empty, c.writes_partial, overwritten + unread, overwritten, unread,
+             partial, c.reads_unwritten, c.reads_repeated);
   endfunction
 
   final begin
@@ -96,6 +102,7 @@ module bank_use_monitor (
     counts_t second;
     longint  overwritten [2];
     longint  unread [2];
+    longint  partial [2];
 
     // A wasted write still holding a byte at the end was never read, any other was overwritten.
     live = new[writer_read.size()];
@@ -104,6 +111,7 @@ module bank_use_monitor (
         live[writer[r][b] - 1] = 1'b1;
     overwritten = '{0, 0};
     unread = '{0, 0};
+    partial = '{0, 0};
     foreach (writer_read[k])
       if (!writer_read[k]) begin
         int phase;
@@ -112,18 +120,21 @@ module bank_use_monitor (
           unread[phase]++;
         else
           overwritten[phase]++;
+        if (writer_partial[k])
+          partial[phase]++;
       end
 
-    report(scope, "run", counts, overwritten[0] + overwritten[1], unread[0] + unread[1]);
+    report(scope, "run", counts, overwritten[0] + overwritten[1], unread[0] + unread[1], partial[0] + partial[1]);
     if (marked) begin
       second.cycles = counts.cycles - counts_at_mark.cycles;
       second.reads = counts.reads - counts_at_mark.reads;
       second.writes = counts.writes - counts_at_mark.writes;
       second.writes_empty = counts.writes_empty - counts_at_mark.writes_empty;
+      second.writes_partial = counts.writes_partial - counts_at_mark.writes_partial;
       second.reads_unwritten = counts.reads_unwritten - counts_at_mark.reads_unwritten;
       second.reads_repeated = counts.reads_repeated - counts_at_mark.reads_repeated;
-      report(scope, "first", counts_at_mark, overwritten[0], unread[0]);
-      report(scope, "second", second, overwritten[1], unread[1]);
+      report(scope, "first", counts_at_mark, overwritten[0], unread[0], partial[0]);
+      report(scope, "second", second, overwritten[1], unread[1], partial[1]);
     end
   end
 
