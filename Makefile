@@ -297,8 +297,10 @@ LP_DIR := build/vlsu_lp
 LP_PNR := $(LP_DIR)/pnr
 vlsu_lp_CONSTRAINTS := $(SDC_FILES)
 vlsu_lp_SYNTH_RUN = $(call LEVEL_SYNTH_RUN,vlsu_lp)
+# The low-power revision's last repair takes its parasitics and its hold figure from OpenROAD's
+# extraction, which reads the bank inputs' hold as sign-off does (flow/eco.tcl).
 vlsu_lp_PNR_RUN = PNR_DIR=$(LP_PNR) SYNTH_NETLIST=$(LP_DIR)/synth/vlsu.v FUNC_SDC=$(FUNC_SDC) \
-	FROZEN_PINS=$(PNR_DIR)/1_pins.txt $(PNR_RUN)
+	FROZEN_PINS=$(PNR_DIR)/1_pins.txt EXTRACTION=openroad $(PNR_RUN)
 
 # $(call afresh_stage,LEVEL,NUMBER_NAME,SCRIPT,INPUT)
 define afresh_stage
@@ -338,7 +340,7 @@ $$(eval $$(call afresh_stage,$(1),7_cts,cts,build/$(1)/pnr/6_detail_place.odb))
 $$(eval $$(call afresh_stage,$(1),8_shift_hold,shift_hold,build/$(1)/pnr/7_cts.odb))
 $$(eval $$(call afresh_stage,$(1),9_global_route,global_route,build/$(1)/pnr/8_shift_hold.odb))
 $$(eval $$(call afresh_stage,$(1),10_detail_route,detail_route,build/$(1)/pnr/9_global_route.odb))
-$$(eval $$(call afresh_stage,$(1),11_eco,eco,build/$(1)/pnr/10_detail_route.odb))
+$$(eval $$(call afresh_stage,$(1),11_eco,eco,build/$(1)/pnr/10_detail_route.odb flow/eco_extract.tcl))
 $$(eval $$(call afresh_stage,$(1),12_final,final,build/$(1)/pnr/11_eco.odb))
 build/$(1)/pnr/12_final.def build/$(1)/pnr/12_final.v: build/$(1)/pnr/12_final.odb
 

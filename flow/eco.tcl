@@ -6,11 +6,28 @@ set block [ord::get_db_block]
 set reports $pnr_dir/reports
 unset_dont_use [get_lib_cells {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
 
+# Parasitics, and the worst hold that the rounds stop on. This session's own extraction reads
+# about 9% more capacitance than OpenROAD's on the same layout, and its timer takes a shielded
+# load where a bank's last clock buffer stands at the pin, so hold at the banks read 1.3 to
+# 3.0 ps better here than at sign-off. A level that sets EXTRACTION=openroad (vlsu_lp) takes
+# its parasitics, and its hold figure at FF, from an OpenROAD session (flow/eco_extract.tcl).
+# The released levels keep the extraction that they were built with.
 proc extract {} {
     global platform pnr_dir
+    if {[info exists ::env(EXTRACTION)] && $::env(EXTRACTION) eq "openroad"} {
+        write_def $pnr_dir/11_eco_extract.def
+        file delete $pnr_dir/11_eco_hold.txt
+        exec openroad -no_splash -no_init -exit flow/eco_extract.tcl > $pnr_dir/11_eco_extract.log 2>@1
+        read_spef $pnr_dir/11_eco.spef
+        set file [open $pnr_dir/11_eco_hold.txt]
+        set hold [string trim [read $file]]
+        close $file
+        return $hold
+    }
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $pnr_dir/11_eco.spef
     read_spef $pnr_dir/11_eco.spef
+    return [sta::worst_slack -min]
 }
 
 # pins and places of each signal net, to find the nets that the repairs touch
@@ -51,11 +68,10 @@ proc listed_nets {report} {
 set hold_pad [expr {[info exists ::env(HOLD_PAD)] ? $::env(HOLD_PAD) : 3}]
 
 for {set round 1} {$round <= 4} {incr round} {
-    extract
+    set hold [extract]
     report_check_types -max_slew -max_capacitance -violators > $reports/11_eco_round$round.rpt
     set slow [listed_nets $reports/11_eco_round$round.rpt]
     set setup [sta::worst_slack -max]
-    set hold [sta::worst_slack -min]
     puts [format "eco: round %d, %d nets over a limit, worst setup %.1f ps, worst hold %.1f ps" $round [dict size $slow] $setup $hold]
     if {(![dict size $slow] && $setup >= 0 && $hold >= $hold_pad - 1.0) || $round == 4} break
 
