@@ -434,19 +434,21 @@ early: $(PLACED_DEF)
 
 # Continuous integration, in four lanes on cores of their own. The base's function checks take
 # longest, since the mutants are made, built and run after the bench, so they start at once;
-# beside them each other level's lock, design and bench checks run on three cores. The flow to
-# detailed placement with its floorplan, equivalence and early checks, and the early checks of
-# the other levels on their synthesized netlists, follow on the cores that those benches free.
-.PHONY: ci ci-function ci-flow
+# beside them each ECO level's lock, design and bench checks run on three cores, and so do the
+# low-power revision's. The flow to detailed placement with its floorplan, equivalence and early
+# checks, and the early checks of the other levels on their synthesized netlists, follow on the
+# cores that those benches free. The 900 MHz grade's RTL is the ECO revision's, whose bench the
+# eco2 lane runs, so CI takes only the grade's lock and design checks; the release runs run its
+# bench at its own period.
 ci:
 	@mkdir -p build/ci; rm -f build/ci/*.status
 	@lane() { name=$$1; shift; "$$@" > build/ci/$$name.log 2>&1; echo $$? > build/ci/$$name.status; }; \
 	 lane function $(MAKE) --no-print-directory ci-function CORES=0-5 THREADS=6 & \
 	 lane eco1 $(MAKE) --no-print-directory ci-bench-vlsu_eco1 ci-flow CORES=6-8 THREADS=3 & \
 	 lane eco2 $(MAKE) --no-print-directory ci-bench-vlsu_eco2 ci-early-vlsu_eco1 ci-early-vlsu_eco2 CORES=9-11 THREADS=3 & \
-	 lane vlsu_900 $(MAKE) --no-print-directory ci-bench-vlsu_900 ci-early-vlsu_900 CORES=12-14 THREADS=3 & \
+	 lane afresh $(MAKE) --no-print-directory ci-bench-vlsu_lp ci-design-vlsu_900 ci-early-vlsu_900 ci-early-vlsu_lp CORES=12-14 THREADS=3 & \
 	 wait; status=0; \
-	 for name in function eco1 eco2 vlsu_900; do \
+	 for name in function eco1 eco2 afresh; do \
 	   echo "== lane $$name: exit $$(cat build/ci/$$name.status)"; grep -v '^        ' build/ci/$$name.log; \
 	   test "$$(cat build/ci/$$name.status)" = 0 || status=1; \
 	 done; exit $$status
@@ -456,8 +458,9 @@ ci-function:
 
 ci-flow: place check-floorplan equivalence early
 
-# One level's lock, design and bench checks, and its early checks on the synthesized netlist:
-# make ci-bench-vlsu_eco1, ci-early-vlsu_eco1 (vlsu_eco1, vlsu_eco2, vlsu_900 or vlsu_lp)
+# One level's lock, design and bench checks, its lock and design checks alone, and its early
+# checks on the synthesized netlist: make ci-bench-vlsu_eco1, ci-design-vlsu_900,
+# ci-early-vlsu_eco1 (vlsu_eco1, vlsu_eco2, vlsu_900 or vlsu_lp)
 CI_DESIGN_vlsu_eco1 := build/eco1/design.json
 CI_DESIGN_vlsu_eco2 := build/eco2/design.json
 CI_DESIGN_vlsu_900 := $(GRADE_DIR)/design.json
@@ -470,6 +473,10 @@ ci-bench-%:
 	@test -n "$(CI_DESIGN_$*)" || { echo "ci: no level $*"; exit 1; }
 	$(MAKE) --no-print-directory $(CI_DESIGN_$*)
 	$(PIN) signoff run signoff/$*.toml --only lock,design,bench -j $(THREADS) --out build/signoff/ci_$*
+ci-design-%:
+	@test -n "$(CI_DESIGN_$*)" || { echo "ci: no level $*"; exit 1; }
+	$(MAKE) --no-print-directory $(CI_DESIGN_$*)
+	$(PIN) signoff run signoff/$*.toml --only lock,design -j $(THREADS) --out build/signoff/ci_$*
 ci-early-%:
 	@test -n "$(CI_NETLIST_$*)" || { echo "ci: no level $*"; exit 1; }
 	$(MAKE) --no-print-directory $(CI_NETLIST_$*)

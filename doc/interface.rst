@@ -378,7 +378,8 @@ L2 link
 
 Each request is one line. Reads return ``l2_rsp_data`` with ``l2_rsp_write``
 0. Writes carry the line and ``l2_req_be``, and are answered by an
-acknowledgement with ``l2_rsp_write`` 1. The response carries the request's
+acknowledgement with ``l2_rsp_write`` 1. A byte of ``l2_req_data`` whose
+enable is 0 has no defined value, and the L2 must ignore it. The response carries the request's
 tag. Responses may come in any order, but the L2 performs requests to one
 line in the order it accepted them.
 

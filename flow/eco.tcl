@@ -62,6 +62,32 @@ proc listed_nets {report} {
     return $nets
 }
 
+# A delay cell in front of each end that OpenROAD's timing at FF reads under the pad
+# (flow/eco_extract.tcl lists them), named as the repair names its hold buffers.
+proc pad_listed_ends {pad} {
+    global pnr_dir
+    set block [ord::get_db_block]
+    set number 0
+    foreach inst [$block getInsts] {
+        if {[regexp {^hold(\d+)$} [$inst getName] -> n] && $n >= $number} { set number [expr {$n + 1}] }
+    }
+    set file [open $pnr_dir/11_eco_hold_ends.txt]
+    set padded 0
+    foreach line [split [read $file] \n] {
+        if {[llength $line] != 3} continue
+        lassign $line name pin slack
+        set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+        if {$inst eq "NULL"} { error "eco: no instance $name in the database" }
+        set cell [expr {$pad - $slack > 10.0 ? "HB2xp67_ASAP7_75t_R" : "HB1xp67_ASAP7_75t_R"}]
+        insert_buffer -buffer_cell $cell -load_pins [sta::db_to_sta_pin [$inst findITerm $pin]] \
+            -buffer_name hold$number -net_name hold${number}_net
+        incr number
+        incr padded
+    }
+    close $file
+    puts "eco: $padded ends under the pad at FF in OpenROAD's timing get a delay cell"
+}
+
 # Rounds of repair on a fresh extraction, until nothing misses or three rounds are done;
 # a fourth extraction only reports.
 # Hold pad of the last repair in ps: 3 in the base, and more for a grade that sets HOLD_PAD
@@ -86,6 +112,10 @@ for {set round 1} {$round <= 4} {incr round} {
     set_case_analysis 0 [get_ports scan_en]
     # Hold pads only the ends under the pad. Sign-off read one port register 1.7 ps worse than
     # this extraction, and a margin kept at every end took 3,000 buffers here for 138 ends.
+    # With EXTRACTION=openroad, each end that OpenROAD reads under the pad first gets a delay
+    # cell of its own, since this session's timer can read the same end several ps better
+    # (run record 026).
+    if {[info exists ::env(EXTRACTION)] && $::env(EXTRACTION) eq "openroad"} { pad_listed_ends $hold_pad }
     repair_timing -hold -hold_margin $hold_pad -hold_missed_only
     repair_timing -setup -skip_pin_swap
     detailed_placement

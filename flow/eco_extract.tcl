@@ -19,3 +19,15 @@ set_propagated_clock [all_clocks]
 set file [open $pnr_dir/11_eco_hold.txt w]
 puts $file [sta::worst_slack -min]
 close $file
+
+# ends under the hold pad, for a delay cell each
+set pad [expr {[info exists ::env(HOLD_PAD)] ? $::env(HOLD_PAD) : 3}]
+set file [open $pnr_dir/11_eco_hold_ends.txt w]
+foreach path [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max $pad] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin is_port]} continue
+    set name [get_full_name $pin]
+    set cut [string last / $name]
+    puts $file [list [string range $name 0 [expr {$cut - 1}]] [string range $name [expr {$cut + 1}] end] [get_property $path slack]]
+}
+close $file
