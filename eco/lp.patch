@@ -1,59 +1,14 @@
 diff -u a/rtl/vlsu_line_buf.sv b/rtl/vlsu_line_buf.sv
 --- a/rtl/vlsu_line_buf.sv
 +++ b/rtl/vlsu_line_buf.sv
-@@ -55,6 +55,7 @@
-   input  logic                  line_taken
- );
- 
-+  logic [7:0]       bank_read_enable;
-   logic [7:0]       bank_write_enable;
-   logic [7:0][6:0]  bank_write_row;
-   logic [7:0][63:0] bank_write_data;
-@@ -64,7 +65,8 @@
+@@ -64,6 +64,7 @@
    for (genvar w = 0; w < BANKS; w++) begin : g_bank
      vlsu_sram_128x64 u_bank (
        .clk(clk),
--      .read_enable(read_enable[w]),
 +      .scan_en(scan_en),
-+      .read_enable(bank_read_enable[w]),
+       .read_enable(read_enable[w]),
        .read_address(read_row[w]),
        .read_data(read_data[w]),
-       .write_enable(bank_write_enable[w]),
-@@ -76,6 +78,8 @@
- 
-   if (!STORE) begin : g_load
- 
-+    assign bank_read_enable = read_enable;
-+
-     // A forward write takes its bank, and the L2 interface holds the fill in that cycle.
-     for (genvar w = 0; w < BANKS; w++) begin : g_write
-       logic forward_here;
-@@ -272,6 +276,16 @@
-           line_valid <= 1'b0;
-       end
- 
-+    // A line read takes only the banks that hold a byte of the line's mask, since L2 ignores
-+    // the other words and each read costs the bank a clock edge.
-+    logic [63:0] read_mask;
-+
-+    assign read_mask = slot_full[line_slot] ? {64{1'b1}} : pool[pool_read];
-+
-+    for (genvar w = 0; w < BANKS; w++) begin : g_read
-+      assign bank_read_enable[w] = read_enable[w] & (|read_mask[8*w +: 8]);
-+    end
-+
-     vlsu_clock_gate u_gate_be (
-       .clk(clk),
-       .enable(line_read),
-@@ -280,7 +294,7 @@
-     );
- 
-     always_ff @(posedge be_clk)
--      line_be <= slot_full[line_slot] ? {64{1'b1}} : pool[pool_read];
-+      line_be <= read_mask;
- 
-     vlsu_clock_gate u_gate_data (
-       .clk(clk),
 diff -u a/rtl/vlsu_sram_128x64.sv b/rtl/vlsu_sram_128x64.sv
 --- a/rtl/vlsu_sram_128x64.sv
 +++ b/rtl/vlsu_sram_128x64.sv
