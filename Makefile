@@ -120,6 +120,14 @@ $(STAMPS)/image_units.hash: $(FINAL_DEF) FORCE
 doc/images/units.png: $(STAMPS)/image_units.hash
 	$(UNITS_RUN) flow/image_units.py $(FINAL_DEF) $@ > $(PNR_DIR)/image_units.log 2>&1 || { tail -20 $(PNR_DIR)/image_units.log; exit 1; }
 
+# the same picture of the low-power revision's final layout
+.PHONY: image-units-lp
+image-units-lp: doc/images/units_lp.png
+$(STAMPS)/image_units_lp.hash: build/vlsu_lp/pnr/12_final.def FORCE
+	$(call stamp,image_units_lp,flow/image_units.py $<,$(UNITS_RUN))
+doc/images/units_lp.png: $(STAMPS)/image_units_lp.hash
+	$(UNITS_RUN) flow/image_units.py build/vlsu_lp/pnr/12_final.def $@ > build/vlsu_lp/pnr/image_units.log 2>&1 || { tail -20 build/vlsu_lp/pnr/image_units.log; exit 1; }
+
 # skew, insertion and bank leaves at each corner, clock pin slew at TT
 CLOCK_DB ?= $(PNR_DIR)/12_final.odb
 clock-report: $(CLOCK_DB)

@@ -317,3 +317,20 @@ cells shorten the period and the early arcs, but the late arc to
 ``l2_req_valid`` is 35 ps longer than the ECO revision's, because its path
 and clock branch differ in the grade's layout. The top must therefore use
 the grade's own models rather than scale the ECO revision's.
+
+The low-power revision
+----------------------
+
+The low-power revision ``vlsu_lp`` is handed over by ``make views
+VIEW_LEVEL=vlsu_lp`` into ``build/views/vlsu_lp``. It has the ECO revision's
+function, ports, latencies and constraints, and its LEF is the same file as
+the ECO revision's, with the same 2,085 signal pins, so the top places and routes it
+as either revision. Only the bank clocks inside it differ. Each bank clock pin
+has a clock gate of its own, enabled in the cycles in which that port reads or
+writes, so the top sees the same clock pin and the same arcs. The views of this
+revision were written on its final layout (run record 026), and the top must
+use its own models, since its tree and repairs differ from the ECO revision's.
+
+Its workload power is about a third of the ECO revision's. The drop is
+correspondingly lower, which leaves the chip's grid more of the 3% limit at
+this block's place.

@@ -1145,6 +1145,46 @@ data of a bank stays as the last read left it, as it does in the ECO revision,
 and the load align and the store line read register take it in the cycle
 after the read.
 
+Enables whose data is not used
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A gate passes every edge that its port's enable asks for, so an access whose
+data is never used still costs its edges. We counted such accesses with a
+monitor bound into each bank wrapper (``scripts/bank_use.sh``) on the ECO
+revision's workload run of 7,395 cycles (run record 026).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Accesses
+     - In the workload
+     - Cause
+   * - Store line reads of words with no byte in the line's mask
+     - 2,481 of 3,680 store bank reads
+     - A line read enables all eight banks, and the L2 ignores the words
+       whose enables are 0.
+   * - Load fill writes of words that no access reads
+     - 2,923 of 5,816 load bank writes
+     - A fill writes the whole line, also the words before a misaligned op's
+       first byte and after its last, and the words that a strided or segment
+       op skips.
+   * - Store writes overwritten before the line leaves
+     - 36 of 1,749 store bank writes
+     - Elements of a strided store that land on bytes an earlier element
+       wrote.
+
+The revision keeps all three. A fill knows only its slot, so it could write
+only the wanted words with a word mask kept for each of the 128 load slots
+(768 to 1,024 flops), which costs more area than the 0.85 mW that the 2,923
+writes take on the workload. The store overwrites are a result of the
+program. The store line read could be limited to the banks that hold a byte
+of the line's mask with a few gates, since the mask is already read for
+``l2_req_be`` in the same cycle. That change was built and its placement then
+took 91% of the east load column's M6 tracks against 81%, and the detailed
+route left 1,563 markers there (run record 026). It would save about 0.7 mW
+on the workload, and it waits for a placement that keeps those tracks free.
+
 Scan shift, reset and capture
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
