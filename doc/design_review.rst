@@ -413,7 +413,7 @@ read data hold and the bank timing. Two faults were shown.
      - Path classes of ``vlsu_lp`` at placement and after routing (run
        record 025: worst enable +431.8 and +371.1 ps at SS); sign-off's
        slack check, which times every gate's enable at SS and FF (run
-       record 026)
+       record 027)
    * - L2
      - A gate cannot drive its 25 fF pin within the limits. ``ICGx1`` and
        ``ICGx2`` leave 146 and 75 ps of slew at TT against 60 ps, and
@@ -435,4 +435,4 @@ macro changes nothing, so the revision matches the ECO revision at every
 port; the read data hold; reset, including an access in the cycle the
 internal reset rises and the gate's latch at power-up; scan shift and
 capture; hold at the gate; and the power arithmetic. The locked testbench
-passing on ``vlsu_lp`` covers the first two (run record 026).
+passing on ``vlsu_lp`` covers the first two (run record 027).

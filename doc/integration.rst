@@ -328,9 +328,10 @@ the ECO revision's, with the same 2,085 signal pins, so the top places and route
 as either revision. Only the bank clocks inside it differ. Each bank clock pin
 has a clock gate of its own, enabled in the cycles in which that port reads or
 writes, so the top sees the same clock pin and the same arcs. The views of this
-revision were written on its final layout (run record 026), and the top must
+revision were written on its final layout (run record 027), and the top must
 use its own models, since its tree and repairs differ from the ECO revision's.
 
-Its workload power is about a third of the ECO revision's. The drop is
-correspondingly lower, which leaves the chip's grid more of the 3% limit at
-this block's place.
+Its workload power is 39.0 mW against the ECO revision's 104.2 mW, and its
+static drop 0.75% on VDD and 0.71% on VSS against 1.75% and 2.18% (run record
+027), which leaves the chip's grid more of the 3% limit at this block's
+place. Both rest on the typical-only bank view and are estimates.

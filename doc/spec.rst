@@ -707,10 +707,11 @@ check takes the bank's power from the kit's Liberty view of the macro at the
 workload's activity, and then adds the specification's 1.5 mW per macro
 (``macro_mw`` in the sign-off limits). The drop check loads each bank with the
 same sum. Most of the view's power is on its two clock pins, which take
-1.345 pJ on every rising and every falling edge. The wrapper never gates those
-clocks, so they draw 4 x 1.345 pJ x 800 MHz = 4.30 mW per bank, whether the
-bank is read, written or idle. The table gives one bank as the whole sign-off of the frozen RTL
-counted it (run record 012, typical corner at 0.7 V, 6,469 cycles of the
+1.345 pJ on every rising and every falling edge. The wrapper of the three
+revisions never gates those clocks (the low-power revision does), so they
+draw 4 x 1.345 pJ x 800 MHz = 4.30 mW per bank, whether the bank is read,
+written or idle. The table gives one bank as the whole sign-off of the frozen
+RTL counted it (run record 012, typical corner at 0.7 V, 6,469 cycles of the
 workload). The ranges cover the 16 banks.
 
 .. list-table::
@@ -891,7 +892,8 @@ Revisions
 
 The block has three revisions. They have the same ports and the same
 latencies, and they differ only in the verdicts of the scalar check. A speed
-grade of the ECO revision, ``vlsu_900``, is described at the end.
+grade of the ECO revision, ``vlsu_900``, and a low-power revision of it,
+``vlsu_lp``, are described at the end.
 
 .. list-table::
    :header-rows: 1
@@ -1247,10 +1249,61 @@ A clock pin that is enabled in a fraction d of the cycles draws
 2 x 1.345 pJ x 800 MHz x d = 2.15 d mW. The other parts of a bank stay as in
 the ECO revision: 0.13 mW of leakage in the view and the specification's
 1.5 mW per macro, which the power and drop checks add to every bank whatever
-its clock does. The 16 banks thus cost at least 16 x 1.63 = 26.1 mW, and the
-gated clock pins add 2.15 mW for each pin-cycle share. The gates, their
-enables and the leaf changes add less than 0.1 mW.
+its clock does. The 16 banks thus cost at least 16 x 1.63 = 26.1 mW, and each
+gated pin adds 2.15 mW times its share of the cycles.
 
+The workload run is not loads alone. Its first 514 cycles are the unit-stride
+load streams that measure the throughput, and the other 6,881 are mixed
+random traffic of vector loads, vector stores, scalar accesses and packets.
+Over the whole run of 7,395 cycles each load bank reads in 6.9 to 8.4% of the
+cycles and writes in 9.8%, and each store bank reads in 6.2% and writes in 2.4
+to 3.7% (run record 026). The store banks are idle only in the load streams,
+where each load bank reads in 37.4% and writes in 45.1% of the cycles.
+
+Sign-off counts 39.0 mW for the revision on this workload at TT, against
+104.2 mW for the ECO revision (run records 027 and 020). These figures rest on
+the typical-only bank view and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Part (mW)
+     - ECO revision
+     - ``vlsu_lp``
+   * - Banks, view (clock pins, enables, read data, leakage)
+     - 71.0
+     - 6.7
+   * - Banks, specification's 1.5 mW each
+     - 24.0
+     - 24.0
+   * - Clock tree and gates
+     - 2.8
+     - 2.4
+   * - Flops
+     - 3.2
+     - 3.1
+   * - Combinational logic
+     - 3.2
+     - 2.8
+   * - All (``power_mw``)
+     - 104.2
+     - 39.0
+
+A load bank now draws 0.49 to 0.53 mW in its view and a store bank 0.32 to
+0.35 mW, against 4.44 mW for every bank in the ECO revision. The 32 gates and
+their leaf buffers draw 0.04 mW together.
+
+For a stream that keeps both buffers busy, we take equal shares of
+unit-stride loads and unit-stride stores at full rate, as a worked estimate
+from the per-bank figures. Loads at full rate read each load bank in 37.4% and
+write it in 45.1% of their cycles, as measured. A store at full rate writes
+four of the eight banks in each cycle and reads every bank once per line of
+two cycles, so each store bank is written and read in about 50% of its
+cycles. Half of the time for each kind gives 8 x (0.187 + 0.226) + 8 x
+(0.25 + 0.25) = 7.3 pin shares, or 15.7 mW, on top of the 26.1 mW floor.
+With the logic at about one and a half times the workload's 8.3 mW, that is
+an estimate of about 54 mW, where the ECO revision would draw about 107 mW.
 
 Related documents
 -----------------

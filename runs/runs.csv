@@ -24,3 +24,6 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 023,2026-12-20,278f6ba,hand-off views,,,,,,,"900 MHz grade by make views on its final layout: LEF of 2087 pins, the same file as the ECO revision's; Liberty at SS, TT and FF with clk to l2_req_valid 586.0, 426.6 and 333.5 ps late, without derates, and minimum periods of 1073.7, 773.4 and 609.9 ps against 1111; three SPEF of 59965 nets and 92.64 pF each; 57052 instances"
 024,2026-12-20,0fcb3f7,CI,,,,,,,"make ci alone on a clean clone with an empty HOME: passed in 1233 s (20.6 min) in four lanes; the base mutants end at 1228 s, the other lanes after 12.5 to 16.1 min"
 025,2026-12-21,c5d0ba5,detailed route,0.0,0.0,2.8,0,0,,"low-power revision trial: ECO revision RTL with gated bank clocks, 46646 cells; a gate driving its 25 fF pin landed up to 15 ps late, so each gate drives a leaf buffer, and every bank pin lands within -5.0 to +1.0 ps of the register mean; placed +119.4 ps, worst gate enable +431.8 ps placed and +371.1 ps routed; to the GDS at +90.3 ps setup and +2.8 ps hold on the flow extraction, 0 overflow, 0 routing markers"
+026,2026-12-21,c5d0ba5,sign-off,0.0,0.0,-4.3,0,0,9683.9,"low-power revision, first sign-off on the trial layout: SIGNOFF FAIL, hold -4.3 ps at FF at 25 port registers that the flow read as met, and no record row; 38.99 mW; cause: the flow's extraction reads 9% more capacitance, its timer a shielded load at near-pin bank buffers, and its three-corner session picks the port reference register at another corner; bank use measured; the store line read enable by mask made the east load column 91% full on M6 and left 1563 routing markers, so it was left out"
+027,2026-12-21,713df8e,sign-off,0.0,0.0,3.0,0,0,9696.9,"low-power revision sign-off with --record: SIGNOFF PASS vlsu_lp (29), every project check passes with the drop-in check; setup +107.8 ps, hold +3.0 ps at FF; 39.00 mW against 104.23 (goal 70); drop 0.75% and 0.71%; 4293 hold buffers against 5129; base, ECO levels and grade rebuilt equal to release 1.2"
+028,2026-12-21,6c0cf3a,CI,,,,,,,"make ci alone on a clean clone with an empty HOME: passed in 1167 s (19.5 min) in four lanes, the fourth now the low-power revision's bench with the grade's lock and design checks and both early sign-offs; the base mutants end at 1163 s, the other lanes after 14.0 to 14.9 min"

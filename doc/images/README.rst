@@ -24,3 +24,9 @@ without the clock, scan and high-fanout nets. The picture shows where placement 
 against that plan. The store mask pool fills the buffer control strip and the load channel
 from about y 40 to 110 um, the store buffer's line registers sit in the L2 region, and the
 mirror lies in the north-east between control and L2.
+
+``units_lp.png`` is drawn the same way by ``make image-units-lp`` from the low-power
+revision's final layout, ``build/vlsu_lp/pnr/12_final.def``, built at commit ``713df8e``
+(run record 027). The units fall about where they do in the base, with part of the load
+crossbar east of the east load column in both. The bank clock gates and their leaf buffers
+are too small to see at this scale.

@@ -10,12 +10,13 @@ order where they overlap, with a range table of the vector ops in flight and
 a mirror of the scalar store buffer. The block is built in ASAP7 for 800 MHz
 at the slow corner, with 16 `fakeregfile_128x64` macros.
 
-![Placed cells by unit](doc/images/units.png)
+<img src="doc/images/units.png" alt="Base, placed cells by unit" width="49%"> <img src="doc/images/units_lp.png" alt="Low-power revision, placed cells by unit" width="49%">
 
-The base revision's final layout of commit `2f49d0c`, drawn by
-`make image-units` with the cells coloured by unit: 16 banks in four columns
-on the south edge, the store channel, buffer control and load channel between
-them, L2 on the east, and ordering and control on the north.
+The base revision's final layout of commit `2f49d0c` (left) and the low-power
+revision's of commit `713df8e` (right), drawn by `make image-units` and
+`make image-units-lp` with the cells coloured by unit: 16 banks in four
+columns on the south edge, the store channel, buffer control and load channel
+between them, L2 on the east, and ordering and control on the north.
 
 Two revisions are delivered. The base (`vlsu`, the frozen RTL with one fix)
 ships in the first stepping, and the ECO revision (`vlsu_eco2`, the base with
@@ -29,48 +30,58 @@ is the ECO revision's RTL implemented afresh at 1.111 ns, in the base's
 outline with its pins, bank places, power grid and clock plan, so it drops
 into the same place in the chip.
 
-**Status.** Release 1.2 adds the 900 MHz grade. Every level has passed
-sign-off in a run of `make signoff` from an empty build folder, with every
-project check passing. Release 1.1's run (record 020) gave SIGNOFF PASS at
-the base, ECO one and the ECO revision. Release 1.2's run (record 022),
-limited to the grade, gave SIGNOFF PASS at `vlsu_900`, and it rebuilt the
-other three levels and found their layouts and netlists unchanged. No single
-run has yet covered all four levels, so 1.2 rests on the two. The bank
-figures rest on a typical-only view and are estimates.
+A low-power revision, `vlsu_lp`, has the ECO revision's function with a clock
+gate in front of each bank clock pin, so that a bank port gets clock edges
+only in the cycles in which it reads or writes. It is implemented afresh at
+1.25 ns in the base's outline, pins, bank places and power grid, as the grade
+is. On the workload it draws 39.0 mW, against the ECO revision's 104.2 mW.
+
+**Status.** Release 1.2 added the 900 MHz grade, and the low-power revision
+is signed off on its own. Every level has passed sign-off in a run of `make
+signoff` from an empty build folder, with every project check passing.
+Release 1.1's run (record 020) gave SIGNOFF PASS at the base, ECO one and the
+ECO revision. Release 1.2's run (record 022), limited to the grade, gave
+SIGNOFF PASS at `vlsu_900`. The low-power revision's run (record 027), limited
+to it, gave SIGNOFF PASS at `vlsu_lp` with its power goal. The four released
+levels rebuild at the same commit to the layouts of release 1.2. No single
+run has yet covered every level: `make signoff` now covers all five, and the
+release run of 1.3 is to be that run. The bank figures rest on a
+typical-only view and are estimates.
 
 ## Targets and results
 
 Figures of the three revisions are from the release run of 1.1 (record 020)
 and equal those of release 1.0 (record 017). Where they differ, the column
 gives base / ECO one / ECO revision. The grade's are from the release run of
-1.2 (record 022). A run named in the last column serves both unless the row
-says otherwise.
+1.2 (record 022), and the low-power revision's from its sign-off run (record
+027). A run named in the last column serves every column unless the row says
+otherwise.
 
-| Target | Specification | Base / ECO one / ECO revision | 900 MHz grade | Run |
-|---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.25 ns (grade 1.111 ns), setup slack >= 0 | +83.3 / +83.1 / +83.3 ps (func), extracted | +45.7 ps (func), extracted | 020, 022 |
-| Scalar compare and reduction (C2) | at least 100 ps of slack for ECO one | +443.1 / +372.2 / +332.8 ps at SS | +286.8 ps at SS | 020, 022 |
-| Hold, SS to FF | >= 0 | +1.3 / +1.2 / +1.4 ps (FF, func and shift) | +2.2 ps (FF, func and shift) | 020, 022 |
-| Scan shift | 100 MHz | setup and hold met at all three corners | setup and hold met at all three corners | 020, 022 |
-| Uncertainty, OCV | 35 ps setup, 8 ps hold, 5% (10% on the banks) | in both modes' constraints; sign-off sdc check passes | the same, in the grade's constraints | 020, 022 |
-| Port budgets | sc 810 ps, vi 560, rf 500, l2 625 (grade at the same shares: 722.2, 497.8, 444.5, 555.6) | from the mean clock arrival; port register skew 11.5 / 11.4 / 11.3 ps | from the mean clock arrival; port register skew 10.8 ps | 020, 022 |
-| Pin edges | sc west, vi north, rf south, l2 east | all 2,085 signal pins on their edge | the base's 2,085 signal pins exactly (drop-in check, frozen check) | 020, 022 (floorplan check) |
-| Outline | about 1.2:1, taller than wide, frozen | 158.652 x 189.540 um (30,070.9 um2) at every level; core aspect 1.200 | the base's die, banks and power grid (drop-in check) | 020, 022 (floorplan check, goal) |
-| Utilization | 46% at the floorplan, 46 +- 3 on the placed database | 46.0% at the floorplan (45.9% with the pool fix); 47.9% placed; final 50.0 / 50.9 / 51.2%, not judged, by class | 48.4% placed; final 50.6%, not judged, by class | 012 and 018 (floorplan), CI and 022 (placed), 020 and 022 (final) |
-| Layers | signals on M1 to M7, power on M8 and M9 | no routed shape above M7 | no routed shape above M7; M8 and M9 the base's | 020, 022 |
-| SLVT share | at most 32% of cells | 0.6% at every level | 1.2% | 020, 022 (SLVT check) |
-| Clock tree | skew and insertion at every corner | skew 22.1 / 17.8 / 19.6 ps at SS / TT / FF in the base, insertion up to 283.2 ps, pin slew 29.8 ps at TT; the ECO levels within 1 ps | skew 35.8 / 26.9 / 23.2 ps at SS / TT / FF, insertion up to 293.4 ps, pin slew 28.2 ps at TT | 020, 022 (clock report) |
-| Scan | 16 chains, full scan | 926 to 927 flops in the base, 926 to 943 at the ECO levels, every chain shifted in simulation | 16 chains of 935 flops, every chain shifted in simulation | 020, 022 (scan shift) |
-| Reset | no control output unknown after reset | 9 outputs known, RTL and netlist, four-state, every level | 9 outputs known, RTL and netlist | 020, 022 (reset check) |
-| ECO moves | at most 2% of instances | 0 moved and 0 removed at both ECO levels | not an ECO: implemented afresh | 020, 022 (frozen check) |
-| ECO equivalence | each ECO netlist equal to its changed RTL | the equivalence tool proves them equal; sign-off equiv and rtl pass | sign-off equiv and rtl pass against the ECO revision's RTL | 020, 022, `make equivalence-eco1`, `equivalence-eco2` |
-| Static IR drop | within 3% per rail, 1.5 mW per bank | 1.75% VDD, 2.18% VSS at every level | 1.91% VDD, 2.38% VSS | 020, 022 |
-| Slew, capacitance | Liberty and SDC limits | electrical check passes | electrical check passes | 020, 022 |
-| DRC, LVS | no marker | pass at every level | pass | 020, 022 |
-| Size | about 50,000 cells | 45,822 cells at synthesis, 56,144 placed (base) | 46,222 cells at synthesis, 57,036 placed | 020, 022 |
-| Unit-stride load throughput | at most 2.0 cycles per register | 2.00 | 2.00 | 020, 022 (workload run) |
-| Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 runs pass at every level; 100% lines and branches; 29 of 30 and 20 of 20 at every level | 12 runs pass; 100% lines and branches; 29 of 30 and 20 of 20 | 020, 022 |
-| Power | estimate, workload activity | 103.84 / 104.24 / 104.23 mW at TT, 95.0 mW of it in the banks | 113.5 mW at TT, at 900 MHz | 020, 022 |
+| Target | Specification | Base / ECO one / ECO revision | 900 MHz grade | Low-power revision | Run |
+|---|---|---|---|---|---|
+| Power | estimate, workload activity; the low-power revision at most 70 mW | 103.84 / 104.24 / 104.23 mW at TT, 95.0 mW of it in the banks | 113.5 mW at TT, at 900 MHz | 39.00 mW at TT, 30.7 mW of it in the banks | 020, 022, 027 |
+| Core clock at SS, 0.63 V, 100 C | 1.25 ns (grade 1.111 ns), setup slack >= 0 | +83.3 / +83.1 / +83.3 ps (func), extracted | +45.7 ps (func), extracted | +107.8 ps (func), extracted | 020, 022, 027 |
+| Scalar compare and reduction (C2) | at least 100 ps of slack for ECO one | +443.1 / +372.2 / +332.8 ps at SS | +286.8 ps at SS | +418.4 ps at SS on the flow's extraction (025) | 020, 022, 025 |
+| Hold, SS to FF | >= 0 | +1.3 / +1.2 / +1.4 ps (FF, func and shift) | +2.2 ps (FF, func and shift) | +3.0 ps (FF, func and shift) | 020, 022, 027 |
+| Scan shift | 100 MHz | setup and hold met at all three corners | setup and hold met at all three corners | setup and hold met at all three corners | 020, 022, 027 |
+| Uncertainty, OCV | 35 ps setup, 8 ps hold, 5% (10% on the banks) | in both modes' constraints; sign-off sdc check passes | the same, in the grade's constraints | the ECO revision's constraints; sign-off sdc check passes | 020, 022, 027 |
+| Port budgets | sc 810 ps, vi 560, rf 500, l2 625 (grade at the same shares: 722.2, 497.8, 444.5, 555.6) | from the mean clock arrival; port register skew 11.5 / 11.4 / 11.3 ps | from the mean clock arrival; port register skew 10.8 ps | the ECO revision's; port register skew 8.6 ps | 020, 022, 027 |
+| Pin edges | sc west, vi north, rf south, l2 east | all 2,085 signal pins on their edge | the base's 2,085 signal pins exactly (drop-in check, frozen check) | the base's 2,085 signal pins exactly (drop-in check, frozen check) | 020, 022 (floorplan check), 027 |
+| Outline | about 1.2:1, taller than wide, frozen | 158.652 x 189.540 um (30,070.9 um2) at every level; core aspect 1.200 | the base's die, banks and power grid (drop-in check) | the base's die, banks and power grid (drop-in check) | 020, 022 (floorplan check, goal), 027 |
+| Utilization | 46% at the floorplan, 46 +- 3 on the placed database | 46.0% at the floorplan (45.9% with the pool fix); 47.9% placed; final 50.0 / 50.9 / 51.2%, not judged, by class | 48.4% placed; final 50.6%, not judged, by class | 48.4% placed; final 50.2%, not judged, by class | 012 and 018 (floorplan), CI and 022 (placed), 020 and 022 (final), 027 |
+| Layers | signals on M1 to M7, power on M8 and M9 | no routed shape above M7 | no routed shape above M7; M8 and M9 the base's | no routed shape above M7; M8 and M9 the base's | 020, 022, 027 |
+| SLVT share | at most 32% of cells | 0.6% at every level | 1.2% | 1.0% | 020, 022 (SLVT check), 027 |
+| Clock tree | skew and insertion at every corner | skew 22.1 / 17.8 / 19.6 ps at SS / TT / FF in the base, insertion up to 283.2 ps, pin slew 29.8 ps at TT; the ECO levels within 1 ps | skew 35.8 / 26.9 / 23.2 ps at SS / TT / FF, insertion up to 293.4 ps, pin slew 28.2 ps at TT | skew 25.6 / 24.4 / 24.0 ps at SS / TT / FF, insertion up to 290.0 ps, pin slew 30.7 ps at TT; every bank pin within the register span | 020, 022 (clock report), 027 |
+| Scan | 16 chains, full scan | 926 to 927 flops in the base, 926 to 943 at the ECO levels, every chain shifted in simulation | 16 chains of 935 flops, every chain shifted in simulation | 16 chains of 935 flops, every chain shifted in simulation | 020, 022 (scan shift), 027 |
+| Reset | no control output unknown after reset | 9 outputs known, RTL and netlist, four-state, every level | 9 outputs known, RTL and netlist | 9 outputs known, RTL and netlist | 020, 022 (reset check), 027 |
+| ECO moves | at most 2% of instances | 0 moved and 0 removed at both ECO levels | not an ECO: implemented afresh | not an ECO: implemented afresh | 020, 022 (frozen check), 027 |
+| ECO equivalence | each ECO netlist equal to its changed RTL | the equivalence tool proves them equal; sign-off equiv and rtl pass | sign-off equiv and rtl pass against the ECO revision's RTL | sign-off equiv and rtl pass against its own RTL (the ECO revision's with the gated bank clocks) | 020, 022, `make equivalence-eco1`, `equivalence-eco2`, 027 |
+| Static IR drop | within 3% per rail, 1.5 mW per bank | 1.75% VDD, 2.18% VSS at every level | 1.91% VDD, 2.38% VSS | 0.75% VDD, 0.71% VSS | 020, 022, 027 |
+| Slew, capacitance | Liberty and SDC limits | electrical check passes | electrical check passes | electrical check passes | 020, 022, 027 |
+| DRC, LVS | no marker | pass at every level | pass | pass | 020, 022, 027 |
+| Size | about 50,000 cells | 45,822 cells at synthesis, 56,144 placed (base) | 46,222 cells at synthesis, 57,036 placed | 46,646 cells at synthesis, 56,293 final | 020, 022, 027 |
+| Unit-stride load throughput | at most 2.0 cycles per register | 2.00 | 2.00 | 2.00 | 020, 022 (workload run), 027 |
+| Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 runs pass at every level; 100% lines and branches; 29 of 30 and 20 of 20 at every level | 12 runs pass; 100% lines and branches; 29 of 30 and 20 of 20 | 12 runs pass; 100% lines and branches; 29 of 30 and 20 of 20 | 020, 022, 027 |
 
 The banks have a typical-only timing view, and sign-off counts each at its
 view's clock-pin power plus the 1.5 mW of the limits, so every figure on a
@@ -81,23 +92,25 @@ bank path, the power and the drop are estimates.
 The test command is `make ci`, which `.ci/run` calls on a clean checkout. It
 runs in four lanes on cores of their own. The first runs the sign-off
 command's function checks on the base (lock, design, bench, mutants and
-coverage), which take longest. Beside it, each other level's lane runs lock,
-design and bench on that level's RTL (the ECO levels' patched RTL, and the
-grade's, which is the ECO revision's at its own period). On the cores that
-those benches free, CI then runs the flow through detailed placement with the
+coverage), which take longest. Beside it, the lanes of ECO one, the ECO
+revision and the low-power revision run lock, design and bench on that
+level's patched RTL, and the last of them also the grade's lock and design
+checks, since the grade's RTL is the ECO revision's. On the cores that those
+benches free, CI then runs the flow through detailed placement with the
 floorplan and scan check (which holds the placed design to 46 +- 3%
 utilization), the equivalence of the placed netlist with the RTL and the
 early sign-off on the placed DEF, and the early sign-off on each other
 level's synthesized netlist. It leaves out the mutants and coverage of the
-other levels, which the release runs cover. Run record 024 has its time.
+other levels, and the grade's bench, which the release runs cover. Run
+record 028 has its time.
 
 `make signoff` builds every level from a clean checkout to the GDS, ECOs
 included, runs the project's checks on each (`make checks LEVEL=...`:
 floorplan, outline and chains with the final fill by class, SLVT share,
 clock report at SS, TT and FF, scan shift through every chain, the
 four-state reset check, at the ECO levels the supply wiring against the
-level below, and for the grade its die, pins, banks and grid against the
-base's) and the
+level below, and for the grade and the low-power revision their die, pins,
+banks and grid against the base's) and the
 sign-off command on each, then the share of instances each ECO moved, and
 ends with one verdict line per level. `SIGNOFF_FLAGS=--record` renews
 `runs/signoff.csv`. The ECO levels are `make eco1` and `make eco2`: the RTL
@@ -107,9 +120,15 @@ routed database of the level below (`flow/eco1.tcl`, `flow/eco2.tcl`), with
 its route, repair, fill and GDS. The grade is `make vlsu_900`: the ECO
 revision's RTL synthesized at 1.111 ns (`constraints/vlsu_900_func.sdc`) and
 taken through the base's stage scripts in `build/vlsu_900`, with the base's
-pins. `make path-classes CLASS_LEVEL=vlsu_900 CLASS_STAGE=6_detail_place`
-reports its worst paths by class. `make views VIEW_LEVEL=vlsu` (or
-`vlsu_eco2`, `vlsu_900`) writes a revision's hand-off views (GDS, LEF, Liberty at SS, TT
+pins. The low-power revision is `make vlsu_lp`: the ECO revision's RTL with
+`eco/lp.patch` applied, taken through the same stage scripts in
+`build/vlsu_lp`, with a last repair on OpenROAD's extraction.
+`make path-classes CLASS_LEVEL=vlsu_900 CLASS_STAGE=6_detail_place` (or
+`vlsu_lp`) reports the worst paths by class, the bank gate enables among
+them, `make hold-buffers LEVEL=...` counts the hold buffers by the ends they
+serve, and `sh scripts/bank_use.sh build/vlsu_lp/design.json` tables how
+often each bank port is enabled in the workload run. `make views VIEW_LEVEL=vlsu` (or
+`vlsu_eco2`, `vlsu_900`, `vlsu_lp`) writes a revision's hand-off views (GDS, LEF, Liberty at SS, TT
 and FF, netlist, SPEF at each corner, SDC of each mode) into `build/views/`,
 as the integration notes describe. Other targets: `make synth`, `make place`,
 `make model` (the protocol models, outside CI), `make image-units`, and the
@@ -133,7 +152,9 @@ layout stages.
 - Run records in [runs/](runs/): 014 hold repair, 015 ECO one, 016 ECO two,
   017 release 1.0, 018 utilization by class, 019 the ECO revision's views,
   020 release 1.1, 021 the grade's trial, 022 the grade's sign-off and
-  release 1.2, 023 the grade's views, 024 CI
+  release 1.2, 023 the grade's views, 024 CI, 025 the low-power revision's
+  trial, 026 its first sign-off with the cause of the hold gap and the bank
+  use, 027 its sign-off, 028 CI
 
 ## Releases
 
@@ -147,3 +168,7 @@ of its branch, whose build inputs equal those of its commit.
 | 1.0 | `5ea670b` | 017, at `2f49d0c` | The base, ECO one and the ECO revision, signed off at every level, with the final fill listed open |
 | 1.1 | `35fbb27` | 020, at `e9d2cd6` | The final fill measured by class, with the utilization target held at the floorplan and the placed database; M8 and M9 held in the ECO levels' frozen tables, and their supply wiring compared with the level below; the ECO revision's hand-off views on its release layout (019); CI in lanes on cores of their own |
 | 1.2 | `1484f25` | 022, at `dc0cc11`, limited to `vlsu_900` | The 900 MHz grade `vlsu_900`, with its constraints, the base's pins taken exactly, a hold pad of 5 ps in its last repair, its checks, views and CI lane; the base, ECO one and the ECO revision unchanged |
+
+Release 1.3, with the low-power revision `vlsu_lp`, is not out yet. Its
+release run is to be one `make signoff` of all five levels from a clean
+checkout with `SIGNOFF_FLAGS=--record`.
