@@ -430,12 +430,15 @@ ir-placed: $(PNR_DIR)/6_detail_place.odb
 equivalence: $(PLACED_NETLIST)
 	$(EQUIVALENCE_RUN) $(PLACED_NETLIST)
 
-# Equivalence of an ECO level's final netlist with its patched RTL: make equivalence-eco1 or
-# equivalence-eco2. Like the checks, it reads what the flow has built and builds nothing.
+# Equivalence of a revision's final netlist with its patched RTL: make equivalence-eco1,
+# equivalence-eco2, equivalence-vlsu_900 or equivalence-vlsu_lp. Like the checks, it reads what
+# the flow has built and builds nothing.
+EQ_NETLIST_vlsu_900 := build/vlsu_900/pnr/12_final.v
+EQ_NETLIST_vlsu_lp := build/vlsu_lp/pnr/12_final.v
 equivalence-%:
-	@for file in build/$*/pnr/final.v build/$*/synth/stages build/$*/design.json; do \
+	@for file in $(or $(EQ_NETLIST_$*),build/$*/pnr/final.v) build/$*/synth/stages build/$*/design.json; do \
 	   test -e $$file || { echo "equivalence: $$file is missing"; exit 1; }; done
-	$(call LEVEL_EQUIVALENCE_RUN,$*) build/$*/pnr/final.v
+	$(call LEVEL_EQUIVALENCE_RUN,$*) $(or $(EQ_NETLIST_$*),build/$*/pnr/final.v)
 
 early: $(PLACED_DEF)
 	$(EARLY_RUN) $(PLACED_DEF)

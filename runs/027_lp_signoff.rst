@@ -29,7 +29,10 @@ simulation passed from three random starts and from all ones, coverage was
 100% of 679 lines and 305 branches, and 29 of 30 and 20 of 20 mutants were
 caught. Equivalence proved 935 outputs and 14,992 registers of the final
 netlist equal to the synthesized one, and the rtl check proved that equal to
-the revision's RTL. Routing, DRC and LVS passed with no marker.
+the revision's RTL. Routing, DRC and LVS passed with no marker. The
+equivalence tool, run on its own (``make equivalence-vlsu_lp``, 16 s), also
+proved the final netlist equal to the revision's RTL, with ``scan_en`` held
+at 0 and the 16 banks compared at their pins.
 
 Timing
 ------

@@ -75,13 +75,21 @@ otherwise.
 | Scan | 16 chains, full scan | 926 to 927 flops in the base, 926 to 943 at the ECO levels, every chain shifted in simulation | 16 chains of 935 flops, every chain shifted in simulation | 16 chains of 935 flops, every chain shifted in simulation | 020, 022 (scan shift), 027 |
 | Reset | no control output unknown after reset | 9 outputs known, RTL and netlist, four-state, every level | 9 outputs known, RTL and netlist | 9 outputs known, RTL and netlist | 020, 022 (reset check), 027 |
 | ECO moves | at most 2% of instances | 0 moved and 0 removed at both ECO levels | not an ECO: implemented afresh | not an ECO: implemented afresh | 020, 022 (frozen check), 027 |
-| ECO equivalence | each ECO netlist equal to its changed RTL | the equivalence tool proves them equal; sign-off equiv and rtl pass | sign-off equiv and rtl pass against the ECO revision's RTL | sign-off equiv and rtl pass against its own RTL (the ECO revision's with the gated bank clocks) | 020, 022, `make equivalence-eco1`, `equivalence-eco2`, 027 |
+| ECO equivalence | each ECO netlist equal to its changed RTL | the equivalence tool proves them equal; sign-off equiv and rtl pass | sign-off equiv and rtl pass against the ECO revision's RTL | the equivalence tool proves it equal to its own RTL (the ECO revision's with the gated bank clocks); sign-off equiv and rtl pass | 020, 022, `make equivalence-eco1`, `equivalence-eco2`, 027, `make equivalence-vlsu_lp` |
 | Static IR drop | within 3% per rail, 1.5 mW per bank | 1.75% VDD, 2.18% VSS at every level | 1.91% VDD, 2.38% VSS | 0.75% VDD, 0.71% VSS | 020, 022, 027 |
 | Slew, capacitance | Liberty and SDC limits | electrical check passes | electrical check passes | electrical check passes | 020, 022, 027 |
 | DRC, LVS | no marker | pass at every level | pass | pass | 020, 022, 027 |
 | Size | about 50,000 cells | 45,822 cells at synthesis, 56,144 placed (base) | 46,222 cells at synthesis, 57,036 placed | 46,646 cells at synthesis, 56,293 final | 020, 022, 027 |
 | Unit-stride load throughput | at most 2.0 cycles per register | 2.00 | 2.00 | 2.00 | 020, 022 (workload run), 027 |
 | Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 runs pass at every level; 100% lines and branches; 29 of 30 and 20 of 20 at every level | 12 runs pass; 100% lines and branches; 29 of 30 and 20 of 20 | 12 runs pass; 100% lines and branches; 29 of 30 and 20 of 20 | 020, 022, 027 |
+
+The workload run is not loads alone: four unit-stride load streams (514
+cycles) are followed by mixed random traffic of loads, stores, scalar
+accesses and packets (6,881 cycles). The store banks are idle only in the
+streams, and over the run each is read in 6.2% and written in 2.4 to 3.7% of
+the cycles (record 026). For a stream of equal shares of unit-stride loads and
+stores at full rate, the specification works out an estimate of about 54 mW
+for the low-power revision, against about 107 mW for the ECO revision.
 
 The banks have a typical-only timing view, and sign-off counts each at its
 view's clock-pin power plus the 1.5 mW of the limits, so every figure on a
