@@ -59,7 +59,11 @@ behind one, and a gated register has no enable mux of its own.
 ``u_macro``, ties both macro clocks to ``clk`` and expands the byte enables
 into the bit mask. Read data appears in the cycle after the read. A read and
 a write of the same row in one cycle return the old data, and the design
-never relies on it.
+never relies on it. In the low-power revision the wrapper also has
+``scan_en``, and each macro clock comes from a ``vlsu_clock_gate`` of its own
+(``u_read_gate`` enabled by ``read_enable``, ``u_write_gate`` by
+``write_enable``, both with ``scan_en`` on the test pin). Read data then holds
+until the next read, as the macro's model already keeps it.
 
 Command queue to extent
 -----------------------
