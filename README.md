@@ -37,16 +37,17 @@ only in the cycles in which it reads or writes. It is implemented afresh at
 is. On the workload it draws 39.0 mW, against the ECO revision's 104.2 mW.
 
 **Status.** Release 1.2 added the 900 MHz grade, and the low-power revision
-is signed off on its own. Every level has passed sign-off in a run of `make
-signoff` from an empty build folder, with every project check passing.
-Release 1.1's run (record 020) gave SIGNOFF PASS at the base, ECO one and the
-ECO revision. Release 1.2's run (record 022), limited to the grade, gave
-SIGNOFF PASS at `vlsu_900`. The low-power revision's run (record 027), limited
-to it, gave SIGNOFF PASS at `vlsu_lp` with its power goal. The four released
-levels rebuild at the same commit to the layouts of release 1.2. No single
-run has yet covered every level: `make signoff` now covers all five, and the
-release run of 1.3 is to be that run. The bank figures rest on a
-typical-only view and are estimates.
+is signed off on its own. Release 1.1's run (record 020) gave SIGNOFF PASS at
+the base, ECO one and the ECO revision, and release 1.2's run (record 022),
+limited to the grade, gave SIGNOFF PASS at `vlsu_900`, each a run of `make
+signoff` from an empty build folder with every project check passing. The
+low-power revision was built in a clean clone from an empty build folder, and
+its checks and sign-off, run by the same script that `make signoff` runs for
+each level, gave SIGNOFF PASS at `vlsu_lp` with its power goal and every
+project check passing (record 027). The four released levels rebuild at that
+commit to the layouts of release 1.2. No single run has yet covered every
+level: `make signoff` now covers all five, and the release run of 1.3 is to
+be that run. The bank figures rest on a typical-only view and are estimates.
 
 ## Targets and results
 
