@@ -27,3 +27,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 026,2026-12-21,c5d0ba5,sign-off,0.0,0.0,-4.3,0,0,9683.9,"low-power revision, first sign-off on the trial layout: SIGNOFF FAIL, hold -4.3 ps at FF at 25 port registers that the flow read as met, and no record row; 38.99 mW; cause: the flow's extraction reads 9% more capacitance, its timer a shielded load at near-pin bank buffers, and its three-corner session picks the port reference register at another corner; bank use measured; the store line read enable by mask made the east load column 91% full on M6 and left 1563 routing markers, so it was left out"
 027,2026-12-21,713df8e,sign-off,0.0,0.0,3.0,0,0,9696.9,"low-power revision sign-off with --record: SIGNOFF PASS vlsu_lp (29), every project check passes with the drop-in check; setup +107.8 ps, hold +3.0 ps at FF; 39.00 mW against 104.23 (goal 70); drop 0.75% and 0.71%; 4293 hold buffers against 5129; base, ECO levels and grade rebuilt equal to release 1.2"
 028,2026-12-21,6c0cf3a,CI,,,,,,,"make ci alone on a clean clone with an empty HOME: passed in 1167 s (19.5 min) in four lanes, the fourth now the low-power revision's bench with the grade's lock and design checks and both early sign-offs; the base mutants end at 1163 s, the other lanes after 14.0 to 14.9 min"
+029,2026-12-21,ffdb44c,sign-off,0.0,0.0,1.3,0,0,9637.7,"release 1.3 run of all five levels from an empty build folder with --record, 3 h 19 min: SIGNOFF PASS vlsu (28), vlsu_eco1 (29), vlsu_eco2 (29), vlsu_900 (29), vlsu_lp (29); every project check passes; runs/signoff.csv written unchanged; all five layouts equal to release 1.2 and record 027; vlsu_lp 39.005 mW against its 70 mW goal"

@@ -36,18 +36,14 @@ only in the cycles in which it reads or writes. It is implemented afresh at
 1.25 ns in the base's outline, pins, bank places and power grid, as the grade
 is. On the workload it draws 39.0 mW, against the ECO revision's 104.2 mW.
 
-**Status.** Release 1.2 added the 900 MHz grade, and the low-power revision
-is signed off on its own. Release 1.1's run (record 020) gave SIGNOFF PASS at
-the base, ECO one and the ECO revision, and release 1.2's run (record 022),
-limited to the grade, gave SIGNOFF PASS at `vlsu_900`, each a run of `make
-signoff` from an empty build folder with every project check passing. The
-low-power revision was built in a clean clone from an empty build folder, and
-its checks and sign-off, run by the same script that `make signoff` runs for
-each level, gave SIGNOFF PASS at `vlsu_lp` with its power goal and every
-project check passing (record 027). The four released levels rebuild at that
-commit to the layouts of release 1.2. No single run has yet covered every
-level: `make signoff` now covers all five, and the release run of 1.3 is to
-be that run. The bank figures rest on a typical-only view and are estimates.
+**Status.** Release 1.3 adds the low-power revision. Its release run
+(record 029) was one `make signoff` of all five levels from a clean checkout
+with an empty build folder and `SIGNOFF_FLAGS=--record`, and gave SIGNOFF
+PASS at `vlsu`, `vlsu_eco1`, `vlsu_eco2`, `vlsu_900` and `vlsu_lp`, with
+every project check passing and the low-power revision within its power
+goal. It wrote `runs/signoff.csv` unchanged, and its five layouts equal
+those of release 1.2 and of the low-power revision's sign-off (record 027).
+The bank figures rest on a typical-only view and are estimates.
 
 ## Targets and results
 
@@ -56,7 +52,9 @@ and equal those of release 1.0 (record 017). Where they differ, the column
 gives base / ECO one / ECO revision. The grade's are from the release run of
 1.2 (record 022), and the low-power revision's from its sign-off run (record
 027). A run named in the last column serves every column unless the row says
-otherwise.
+otherwise. The release run of 1.3 (record 029) signed off all five levels
+again on the same layouts, and every figure of this table that it measures
+came out the same.
 
 | Target | Specification | Base / ECO one / ECO revision | 900 MHz grade | Low-power revision | Run |
 |---|---|---|---|---|---|
@@ -163,7 +161,8 @@ layout stages.
   020 release 1.1, 021 the grade's trial, 022 the grade's sign-off and
   release 1.2, 023 the grade's views, 024 CI, 025 the low-power revision's
   trial, 026 its first sign-off with the cause of the hold gap and the bank
-  use, 027 its sign-off, 028 CI
+  use, 027 its sign-off, 028 CI, 029 release 1.3, all five levels in one
+  run
 
 ## Releases
 
@@ -177,7 +176,5 @@ of its branch, whose build inputs equal those of its commit.
 | 1.0 | `5ea670b` | 017, at `2f49d0c` | The base, ECO one and the ECO revision, signed off at every level, with the final fill listed open |
 | 1.1 | `35fbb27` | 020, at `e9d2cd6` | The final fill measured by class, with the utilization target held at the floorplan and the placed database; M8 and M9 held in the ECO levels' frozen tables, and their supply wiring compared with the level below; the ECO revision's hand-off views on its release layout (019); CI in lanes on cores of their own |
 | 1.2 | `1484f25` | 022, at `dc0cc11`, limited to `vlsu_900` | The 900 MHz grade `vlsu_900`, with its constraints, the base's pins taken exactly, a hold pad of 5 ps in its last repair, its checks, views and CI lane; the base, ECO one and the ECO revision unchanged |
+| 1.3 | named in the next commit | 029, at `ffdb44c`, all five levels | The low-power revision `vlsu_lp` with gated bank clocks (39.0 mW against 104.2), its last repair on OpenROAD's extraction, checks, views and CI lane; `make signoff` over all five levels; the equivalence tool's targets; the four released levels unchanged |
 
-Release 1.3, with the low-power revision `vlsu_lp`, is not out yet. Its
-release run is to be one `make signoff` of all five levels from a clean
-checkout with `SIGNOFF_FLAGS=--record`.
