@@ -21,6 +21,10 @@ chunks instead of whole lines. ``vlsu_eco2`` is the ECO revision and ships in
 the second stepping. It holds ECO one and ECO two, which adds configuration
 bit 8 to make scalar stores wait for older vector loads. ``vlsu_eco1`` does
 not ship. A rule in this document that names no revision holds in all three.
+The low-power revision ``vlsu_lp`` behaves exactly as ``vlsu_eco2`` at its
+ports, and ``vlsu_lp_eco3`` adds configuration bit 9, which turns off the
+forwarding of scalar store bytes into vector loads. A rule for ``vlsu_eco2``
+holds for both of them.
 
 Ports
 -----
@@ -290,14 +294,22 @@ and its own sequence number. It touches no memory and completes with
      - 0
      - In ``vlsu_eco2``, 1 makes a scalar store wait for every older vector
        load in flight. Ignored in ``vlsu`` and ``vlsu_eco1``
-   * - 31:9
+   * - 9
+     - ``forwarding_off``
+     - 0
+     - In ``vlsu_lp_eco3``, 1 makes a vector load that reads a line holding
+       an older store still in the mirror wait until no such store is left,
+       and then read the line from the L2. Ignored in the other revisions
+   * - 31:10
      - reserved
      - 0
      - Ignored
 
 The limit changes once every line request of every older op has been
 accepted by the L2. Line requests of younger ops obey the new limit. A packet
-never throttles an older op.
+never throttles an older op. Bit 9 changes at the same time as the limit, so
+it applies to every line request of the ops after the packet and to none of
+those before it.
 
 Bit 8 follows program order alone. The value in force for a scalar access is
 bit 8 of the youngest packet older than the access, or 0 if no packet has
@@ -743,14 +755,29 @@ older store still in the mirror holds that write until the entry is freed.
 A store is older than a vector op when its ``vseq`` is at or before the op's
 sequence number.
 
+In ``vlsu_lp_eco3`` with bit 9 at 1 for the op, a vector load takes no bytes
+from the mirror. A line request of the load waits while any older store
+still in the mirror lies in its line, whether or not the store's bytes are
+among those that the load reads, and then reads the line from the L2, which
+by then holds those stores. The data returned is the same as with bit 9 at
+0. If the last such entry is freed in cycle f, the line's request
+(``l2_req_valid``) comes in cycle f + 3 at the earliest. Line requests leave
+in program order, so the younger ops' requests wait behind it. Take ``sd``
+to 0x1008 in the mirror with ``vseq`` 20, a packet 20 that sets bit 9, and
+``vle64.v`` 21 of 0x1000 to 0x103F. No L2 request for line 0x40 leaves while
+the store is in the mirror. Once the entry is freed in cycle 500, the read of
+line 0x40 comes in cycle 503 or later, and the load returns the stored
+doubleword.
+
 Reset
 -----
 
 ``rst_n`` is registered and passed through a second register inside the
 block, so it acts two edges late. All block state is cleared by the reset,
-and the block comes out of it empty, with the L2 request limit at 128 and,
-in ``vlsu_eco2``, bit 8 at 0 for every sequence number, so that no packet
-from before the reset is in force after it. It then expects sequence number
+and the block comes out of it empty, with the L2 request limit at 128,
+in ``vlsu_eco2``, bit 8 at 0 for every sequence number, and in
+``vlsu_lp_eco3`` bit 9 at 0, so that no packet from before the reset is in
+force after it. It then expects sequence number
 0 next, and vector issue restarts its numbering at 0.
 
 .. list-table::
@@ -815,7 +842,9 @@ Overlap in this table is that of the revision, on lines in ``vlsu`` and on
      - ``sc_ready`` stays low until ``l2_idle`` has been seen, so the access
        comes after the write
    * - Scalar store in the mirror, then vector load of its line
-     - The load returns the store's bytes
+     - The load returns the store's bytes. In ``vlsu_lp_eco3`` with bit 9
+       at 1 for the load, its line request waits until the entry is freed,
+       and the load reads the bytes from the L2
    * - Scalar store in the mirror, then vector store of its bytes
      - The vector line write waits until the entry is freed
    * - Vector op, then vector op on the same bytes
@@ -830,7 +859,8 @@ Overlap in this table is that of the revision, on lines in ``vlsu`` and on
    * - Packet between ops
      - The limit applies to the ops after it, never to the ops before it.
        In ``vlsu_eco2``, bit 8 applies to the scalar accesses after it,
-       never to those before it
+       never to those before it. In ``vlsu_lp_eco3``, bit 9 applies to the
+       vector loads after it, never to those before it
    * - Check and allocation of the same store in one cycle
      - Independent; the mirror does not take part in checks
    * - Mirror free and vector load of the same line in one cycle

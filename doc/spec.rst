@@ -381,7 +381,12 @@ revision adds bit 8.
      - In ``vlsu_eco2``, a scalar store for which the bit is 1 stalls while
        any older vector load is in flight. Reserved in ``vlsu`` and
        ``vlsu_eco1``
-   * - 31:9
+   * - 9
+     - ``forwarding_off``
+     - In ``vlsu_lp_eco3``, a vector load line request that hits an older
+       mirror entry takes no forwarding record and waits for the L2 (see ECO
+       three). Reserved in the other revisions
+   * - 31:10
      - Reserved
      - No function
 
@@ -390,8 +395,9 @@ older line request has left, and it never throttles an older op. Bit 8
 changes ordering and takes effect earlier, at the extent stage, where the
 packet's sequence number advances the pointer. Accesses older than the packet
 keep the previous value, which the block holds in a short history (see ECO two
-under Revisions). The reset values and the packet's port-level behaviour are
-given in the interface specification.
+under Revisions). Bit 9 changes at the line generator together with the limit.
+The reset values and the packet's port-level behaviour are given in the
+interface specification.
 
 Memories
 --------
@@ -1304,6 +1310,76 @@ cycles. Half of the time for each kind gives 8 x (0.187 + 0.226) + 8 x
 (0.25 + 0.25) = 7.3 pin shares, or 15.7 mW, on top of the 26.1 mW floor.
 With the logic at about one and a half times the workload's 8.3 mW, that is
 an estimate of about 54 mW, where the ECO revision would draw about 107 mW.
+
+ECO three
+---------
+
+If a fault is found in the mirror's forwarding, the processor must be able to
+turn it off and pay for that with a wait. ECO three adds configuration bit 9
+(``forwarding_off``) for this. It is made in metal only, on the spare cells of
+the low-power revision (see Spare cells under Floorplan), as it would be once
+that revision's base layers are taped out. The revision with it is
+``vlsu_lp_eco3``. With the bit at 0 it behaves exactly as ``vlsu_lp``, and
+the bit resets to 0.
+
+While the bit is 1, a load line request that hits an older mirror entry in
+its line takes no forwarding record. It waits at the compare, as a store line
+write does, until no older entry is left in its line, and then leaves for the
+L2. The core frees an entry only once its store is visible to any later L2
+read, so the fill then holds every byte that a record would have carried, and
+the load returns the same data as with forwarding. The test is the one that
+starts a merge today: an older entry anywhere in the line holds the read,
+whether or not its bytes lie in the op's extent. Younger entries never count.
+
+The bit takes effect at the line generator in program order, as the L2
+request limit does. The packet carries it there and writes it when the packet
+completes, which happens only once every line request of every older op has
+left and the L2 link is idle. Every line request of an older op is therefore
+compared under the old value, and every one of a younger op under the new
+value. Records that older loads took before the change are written at their
+fills as usual. A packet completes only while the request walker holds no
+data op, so no merge is in progress when the bit changes.
+
+The wait ends when the last older entry in the line is freed. A free taken in
+cycle f clears the entry in cycle f + 2, so the request can leave at edge
+f + 2 and ``l2_req_valid`` rises for it in cycle f + 3 at the earliest. For
+example, ``sd`` to 0x1008 sits in mirror entry 3 with ``vseq`` 20, packet 20
+sets bit 9, and ``vle64.v`` 21 reads 0x1000 to 0x103F. The read of line 0x40
+waits at the compare, and so does every younger line request, since requests
+leave in program order. The core frees entry 3 in cycle 500 once the store has
+reached the L2, and the read goes out in cycle 503 and returns the stored
+doubleword from the L2. With bit 9 at 0 it would have left after one merge
+cycle with a record for word 1.
+
+The wait adds no dependency that store line writes do not already have. An
+older entry is freed by the scalar store buffer, which drains stores that have
+passed their checks, and no check of a store waits on a vector op younger
+than the store. The interface specification states the rule and its cases.
+
+The line generator keeps only bits 6:0 of a packet's payload in its walker
+registers, so bit 9 needs registers of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Register
+     - Function
+   * - ``buffered_forwarding_off``
+     - Bit 9 of the command in the line generator's buffer, loaded with it
+   * - ``w1_forwarding_off``
+     - Bit 9 of the command in the request walker. It follows the walker's
+       input at every load and step, and w1 never steps while it holds a
+       packet, so a packet's copy stays put until the packet completes
+   * - ``forwarding_off``
+     - The bit in force, written with the limit when a packet completes and
+       cleared by the reset
+
+The mirror starts a merge only while ``forwarding_off`` is 0. A read that
+hits while the bit is 1 then never merges, so it waits for no hit, as a line
+write waits for no overlap, and takes no record. The change is three flops
+and a few gates, and the spare cells near the line generator and the mirror
+hold them.
 
 Related documents
 -----------------
