@@ -140,7 +140,7 @@ power-sources: $(PNR_DIR)/2_pdn.odb
 	CHECK_DB=$< $(PNR_RUN) scripts/power_sources.tcl
 
 # Hand-off views of one revision into build/views/LEVEL: make views VIEW_LEVEL=vlsu, vlsu_eco2,
-# vlsu_900 or vlsu_lp.
+# vlsu_900, vlsu_lp or vlsu_lp_eco3.
 # Like the checks, they read the revision's final database and build nothing, so the flow's
 # stages are not prerequisites and a missing input fails.
 VIEW_LEVEL ?= vlsu
@@ -148,6 +148,7 @@ VIEW_FROM_vlsu := $(PNR_DIR)/12_final
 VIEW_FROM_vlsu_eco2 := build/eco2/pnr/final
 VIEW_FROM_vlsu_900 := build/vlsu_900/pnr/12_final
 VIEW_FROM_vlsu_lp := build/vlsu_lp/pnr/12_final
+VIEW_FROM_vlsu_lp_eco3 := build/vlsu_lp_eco3/pnr/final
 VIEW_SDC_vlsu_900 := constraints/vlsu_900_func.sdc
 VIEW_SDC = $(or $(VIEW_SDC_$(VIEW_LEVEL)),$(FUNC_SDC))
 VIEW_FROM = $(VIEW_FROM_$(VIEW_LEVEL))
@@ -155,7 +156,7 @@ VIEW_DIR = build/views/$(VIEW_LEVEL)
 VIEW_WORK = $(VIEW_DIR)/work
 
 views:
-	@test -n "$(VIEW_FROM)" || { echo "views: VIEW_LEVEL is vlsu, vlsu_eco2, vlsu_900 or vlsu_lp, not '$(VIEW_LEVEL)'"; exit 1; }
+	@test -n "$(VIEW_FROM)" || { echo "views: VIEW_LEVEL is vlsu, vlsu_eco2, vlsu_900, vlsu_lp or vlsu_lp_eco3, not '$(VIEW_LEVEL)'"; exit 1; }
 	@for suffix in odb gds v; do test -s $(VIEW_FROM).$$suffix || { echo "views: $(VIEW_FROM).$$suffix is missing"; exit 1; }; done
 	rm -rf $(VIEW_DIR)
 	mkdir -p $(VIEW_DIR)/sdc $(VIEW_WORK)
@@ -178,8 +179,8 @@ views:
 # The project's own checks of the final database and netlists, for the targets that sign-off
 # does not measure. They read what the flow has built and build nothing, so a missing input
 # fails its check. Every check runs and prints one line, and the target fails if any failed.
-# LEVEL picks the revision: vlsu (the base), vlsu_eco1, vlsu_eco2, the grade vlsu_900 or the
-# low-power revision vlsu_lp.
+# LEVEL picks the revision: vlsu (the base), vlsu_eco1, vlsu_eco2, the grade vlsu_900, the
+# low-power revision vlsu_lp or its ECO three, vlsu_lp_eco3.
 .PHONY: checks
 LEVEL ?= vlsu
 LEVEL_DB_vlsu := $(PNR_DIR)/12_final
@@ -187,11 +188,13 @@ LEVEL_DB_vlsu_eco1 := build/eco1/pnr/final
 LEVEL_DB_vlsu_eco2 := build/eco2/pnr/final
 LEVEL_DB_vlsu_900 := build/vlsu_900/pnr/12_final
 LEVEL_DB_vlsu_lp := build/vlsu_lp/pnr/12_final
+LEVEL_DB_vlsu_lp_eco3 := build/vlsu_lp_eco3/pnr/final
 LEVEL_DESIGN_vlsu := design.json
 LEVEL_DESIGN_vlsu_eco1 := build/eco1/design.json
 LEVEL_DESIGN_vlsu_eco2 := build/eco2/design.json
 LEVEL_DESIGN_vlsu_900 := build/vlsu_900/design.json
 LEVEL_DESIGN_vlsu_lp := build/vlsu_lp/design.json
+LEVEL_DESIGN_vlsu_lp_eco3 := build/vlsu_lp_eco3/design.json
 LEVEL_SDC_vlsu_900 := constraints/vlsu_900_func.sdc
 LEVEL_DB = $(LEVEL_DB_$(LEVEL))
 LEVEL_SDC = $(or $(LEVEL_SDC_$(LEVEL)),$(FUNC_SDC))
@@ -208,7 +211,7 @@ define check
 endef
 
 checks:
-	@test -n "$(LEVEL_DB)" || { echo "checks: LEVEL is vlsu, vlsu_eco1, vlsu_eco2, vlsu_900 or vlsu_lp, not '$(LEVEL)'"; exit 1; }
+	@test -n "$(LEVEL_DB)" || { echo "checks: LEVEL is vlsu, vlsu_eco1, vlsu_eco2, vlsu_900, vlsu_lp or vlsu_lp_eco3, not '$(LEVEL)'"; exit 1; }
 	@mkdir -p $(CHECKS_DIR); rm -f $(CHECKS_DIR)/failed; date +%s > $(CHECKS_DIR)/start; echo "checks of $(LEVEL)"
 	$(call check,floorplan,CHECK_DB=$(FINAL_DB) CHECK_STAGE=final $(PNR_RUN) scripts/check_floorplan.tcl)
 	$(call check,slvt,CHECK_DB=$(FINAL_DB) $(PNR_RUN) scripts/check_slvt.tcl)
@@ -217,8 +220,8 @@ checks:
 	$(call check,clock_FF,CHECK_DB=$(FINAL_DB) CLOCK_CORNER=FF CLOCK_OUT=$(CHECKS_DIR) FUNC_SDC=$(LEVEL_SDC) $(PNR_RUN) scripts/clock_report.tcl)
 	$(call check,scan_shift,$(SCAN_FILES) $(PNR_RUN) scripts/scan_chains.tcl && $(SCAN_FILES) THREADS=$(THREADS) $(PIN) sh scripts/scan_shift.sh)
 	$(call check,reset_x,DESIGN_JSON=$(LEVEL_DESIGN_$(LEVEL)) RESET_X_OUT=$(CHECKS_DIR)/reset_x $(RESET_X_RUN) $(LEVEL_DB).v)
-	$(if $(filter vlsu_eco1 vlsu_eco2,$(LEVEL)),$(call check,grid_frozen,$(PIN) python3 scripts/check_grid_frozen.py signoff/$(LEVEL).toml))
-	$(if $(filter vlsu_900 vlsu_lp,$(LEVEL)),$(call check,drop_in,$(PIN) python3 scripts/check_dropin.py $(PNR_DIR)/12_final.def $(LEVEL_DB).def))
+	$(if $(filter vlsu_eco1 vlsu_eco2 vlsu_lp_eco3,$(LEVEL)),$(call check,grid_frozen,$(PIN) python3 scripts/check_grid_frozen.py signoff/$(LEVEL).toml))
+	$(if $(filter vlsu_900 vlsu_lp vlsu_lp_eco3,$(LEVEL)),$(call check,drop_in,$(PIN) python3 scripts/check_dropin.py $(PNR_DIR)/12_final.def $(LEVEL_DB).def))
 	@echo "checks: $$(( $$(date +%s) - $$(cat $(CHECKS_DIR)/start) )) s"
 	@test ! -f $(CHECKS_DIR)/failed || { echo "checks failed: $$(paste -sd ' ' $(CHECKS_DIR)/failed)"; exit 1; }
 
@@ -308,7 +311,12 @@ vlsu_lp_SYNTH_RUN = $(call LEVEL_SYNTH_RUN,vlsu_lp)
 # The low-power revision's last repair takes its parasitics and its hold figure from OpenROAD's
 # extraction, which reads the bank inputs' hold as sign-off does (flow/eco.tcl).
 vlsu_lp_PNR_RUN = PNR_DIR=$(LP_PNR) SYNTH_NETLIST=$(LP_DIR)/synth/vlsu.v FUNC_SDC=$(FUNC_SDC) \
-	FROZEN_PINS=$(PNR_DIR)/1_pins.txt EXTRACTION=openroad $(PNR_RUN)
+	FROZEN_PINS=$(PNR_DIR)/1_pins.txt EXTRACTION=openroad PLACED_STAGE=4_spares $(PNR_RUN)
+
+# The stage whose placement the scan stitch takes: the low-power revision carries spare cells
+# for changes in metal only, placed after global placement (flow/spares.tcl).
+vlsu_900_PLACED := 4_global_place
+vlsu_lp_PLACED := 4_spares
 
 # $(call afresh_stage,LEVEL,NUMBER_NAME,SCRIPT,INPUT)
 define afresh_stage
@@ -341,7 +349,7 @@ $$(eval $$(call afresh_stage,$(1),1_floorplan,floorplan,build/$(1)/synth/vlsu.v 
 $$(eval $$(call afresh_stage,$(1),2_pdn,pdn,build/$(1)/pnr/1_floorplan.odb))
 $$(eval $$(call afresh_stage,$(1),3_scan_swap,scan_swap,build/$(1)/pnr/2_pdn.odb))
 $$(eval $$(call afresh_stage,$(1),4_global_place,global_place,build/$(1)/pnr/3_scan_swap.odb))
-$$(eval $$(call afresh_stage,$(1),5_scan_stitch,scan_stitch,build/$(1)/pnr/4_global_place.odb))
+$$(eval $$(call afresh_stage,$(1),5_scan_stitch,scan_stitch,build/$(1)/pnr/$$($(1)_PLACED).odb))
 $$(eval $$(call afresh_stage,$(1),6_detail_place,detail_place,build/$(1)/pnr/5_scan_stitch.odb))
 build/$(1)/pnr/6_detail_place.def build/$(1)/pnr/6_detail_place.v: build/$(1)/pnr/6_detail_place.odb
 $$(eval $$(call afresh_stage,$(1),7_cts,cts,build/$(1)/pnr/6_detail_place.odb))
@@ -374,18 +382,52 @@ $(1): build/$(1)/pnr/12_final.gds
 endef
 $(eval $(call afresh_level,vlsu_900))
 $(eval $(call afresh_level,vlsu_lp))
+$(eval $(call afresh_stage,vlsu_lp,4_spares,spares,build/vlsu_lp/pnr/4_global_place.odb))
+
+# ECO three in metal only on the low-power revision's routed database (vlsu_lp_eco3): the RTL
+# and bench patched for the equivalence checks and the bench, and one layout stage that maps
+# the change onto spare cells and routes it (flow/eco3.tcl), then the GDS.
+ECO3_DIR := build/vlsu_lp_eco3
+$(STAMPS)/vlsu_lp_eco3_rtl.hash: FORCE
+	$(call stamp,vlsu_lp_eco3_rtl,$(RTL_FILES) $(wildcard eco/*.patch) scripts/eco_rtl.sh design.json,eco_rtl)
+$(ECO3_DIR)/design.json: $(STAMPS)/vlsu_lp_eco3_rtl.hash
+	sh scripts/eco_rtl.sh vlsu_lp_eco3
+
+$(STAMPS)/vlsu_lp_eco3_synth.hash: $(ECO3_DIR)/design.json FORCE
+	$(call stamp,vlsu_lp_eco3_synth,$(ECO3_DIR)/design.json $(ECO3_DIR)/rtl/*.sv tools/synth.tcl $(SDC_FILES),$(call LEVEL_SYNTH_RUN,vlsu_lp_eco3))
+$(ECO3_DIR)/synth/vlsu.v: $(STAMPS)/vlsu_lp_eco3_synth.hash
+	@mkdir -p $(ECO3_DIR)/synth
+	$(call LEVEL_SYNTH_RUN,vlsu_lp_eco3) > $(ECO3_DIR)/synth.log 2>&1 || { tail -20 $(ECO3_DIR)/synth.log; exit 1; }
+	@cat $(ECO3_DIR)/synth/summary.txt
+
+$(STAMPS)/vlsu_lp_eco3_change.hash: $(LP_PNR)/12_final.odb FORCE
+	$(call stamp,vlsu_lp_eco3_change,flow/eco3.tcl flow/eco_common.tcl $(FLOW_COMMON) $(LP_PNR)/12_final.odb,$(PNR_RUN))
+$(ECO3_DIR)/pnr/final.odb $(ECO3_DIR)/pnr/final.def $(ECO3_DIR)/pnr/final.v: $(STAMPS)/vlsu_lp_eco3_change.hash
+	@mkdir -p $(ECO3_DIR)/pnr
+	$(PNR_RUN) flow/eco3.tcl > $(ECO3_DIR)/pnr/eco3.log 2>&1 || { tail -20 $(ECO3_DIR)/pnr/eco3.log; exit 1; }
+	@grep '^eco' $(ECO3_DIR)/pnr/eco3.log
+
+$(STAMPS)/vlsu_lp_eco3_gds.hash: $(ECO3_DIR)/pnr/final.def FORCE
+	$(call stamp,vlsu_lp_eco3_gds,flow/gds.py $<,$(GDS_RUN))
+$(ECO3_DIR)/pnr/final.gds: $(STAMPS)/vlsu_lp_eco3_gds.hash
+	$(GDS_RUN) flow/gds.py $(ECO3_DIR)/pnr/final.def $@ > $(ECO3_DIR)/pnr/gds.log 2>&1 || { tail -20 $(ECO3_DIR)/pnr/gds.log; exit 1; }
+
+.PHONY: vlsu_lp_eco3
+vlsu_lp_eco3: $(ECO3_DIR)/pnr/final.gds $(ECO3_DIR)/synth/vlsu.v
 
 .PHONY: path-classes
 
 # Worst setup paths by class of one stage's database, read and not built:
-# make path-classes CLASS_STAGE=6_detail_place CLASS_LEVEL=vlsu, vlsu_900 or vlsu_lp
+# make path-classes CLASS_STAGE=6_detail_place CLASS_LEVEL=vlsu, vlsu_900 or vlsu_lp, or
+# CLASS_STAGE=final CLASS_LEVEL=vlsu_lp_eco3
 CLASS_STAGE ?= 6_detail_place
 CLASS_LEVEL ?= vlsu
 CLASS_RUN_vlsu = $(PNR_RUN)
 CLASS_RUN_vlsu_900 = $(GRADE_PNR_RUN)
 CLASS_RUN_vlsu_lp = $(vlsu_lp_PNR_RUN)
+CLASS_RUN_vlsu_lp_eco3 = PNR_DIR=$(ECO3_DIR)/pnr $(PNR_RUN)
 path-classes:
-	@$(if $(CLASS_RUN_$(CLASS_LEVEL)),true,echo "path-classes: CLASS_LEVEL is vlsu, vlsu_900 or vlsu_lp, not '$(CLASS_LEVEL)'"; exit 1)
+	@$(if $(CLASS_RUN_$(CLASS_LEVEL)),true,echo "path-classes: CLASS_LEVEL is vlsu, vlsu_900, vlsu_lp or vlsu_lp_eco3, not '$(CLASS_LEVEL)'"; exit 1)
 	@mkdir -p build
 	CLASS_STAGE=$(CLASS_STAGE) $(CLASS_RUN_$(CLASS_LEVEL)) scripts/path_classes.tcl > build/path_classes.log 2>&1 || { tail -5 build/path_classes.log; exit 1; }
 	@sed -n '/^path classes/,$$p' build/path_classes.log
@@ -397,11 +439,11 @@ path-classes:
 # flow keeps its own thread count, so that its results repeat. SIGNOFF_FLAGS=--record renews
 # each level's figures in runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-SIGNOFF_LEVELS ?= vlsu vlsu_eco1 vlsu_eco2 vlsu_900 vlsu_lp
+SIGNOFF_LEVELS ?= vlsu vlsu_eco1 vlsu_eco2 vlsu_900 vlsu_lp vlsu_lp_eco3
 SIGNOFF_JOBS ?= 2
 SIGNOFF_CORES ?= $(CORES)
 SIGNOFF_THREADS ?= $(THREADS)
-signoff: $(FINAL_GDS) eco1 eco2 vlsu_900 vlsu_lp
+signoff: $(FINAL_GDS) eco1 eco2 vlsu_900 vlsu_lp vlsu_lp_eco3
 	@rm -f build/signoff/verdicts.txt
 	@status=0; echo $(SIGNOFF_LEVELS) | tr ' ' '\n' | \
 	 MAKE="$(MAKE)" CORES=$(SIGNOFF_CORES) THREADS=$(SIGNOFF_THREADS) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" \
@@ -445,19 +487,20 @@ early: $(PLACED_DEF)
 
 # Continuous integration, in four lanes on cores of their own. The base's function checks take
 # longest, since the mutants are made, built and run after the bench, so they start at once;
-# beside them each ECO level's lock, design and bench checks run on three cores, and so do the
-# low-power revision's. The flow to detailed placement with its floorplan, equivalence and early
-# checks, and the early checks of the other levels on their synthesized netlists, follow on the
-# cores that those benches free. The 900 MHz grade's RTL is the ECO revision's, whose bench the
-# eco2 lane runs, so CI takes only the grade's lock and design checks; the release runs run its
-# bench at its own period.
+# beside them each ECO level's lock, design and bench checks run on three cores, and so do those
+# of ECO three on the low-power revision. The flow to detailed placement with its floorplan,
+# equivalence and early checks, and the early checks of the other levels on their synthesized
+# netlists, follow on the cores that those benches free. The 900 MHz grade's RTL is the ECO
+# revision's, whose bench the eco2 lane runs, and the low-power revision's RTL is all in
+# vlsu_lp_eco3's, so CI takes only the lock and design checks of those two; the release runs run
+# their benches.
 ci:
 	@mkdir -p build/ci; rm -f build/ci/*.status
 	@lane() { name=$$1; shift; "$$@" > build/ci/$$name.log 2>&1; echo $$? > build/ci/$$name.status; }; \
 	 lane function $(MAKE) --no-print-directory ci-function CORES=0-5 THREADS=6 & \
 	 lane eco1 $(MAKE) --no-print-directory ci-bench-vlsu_eco1 ci-flow CORES=6-8 THREADS=3 & \
 	 lane eco2 $(MAKE) --no-print-directory ci-bench-vlsu_eco2 ci-early-vlsu_eco1 ci-early-vlsu_eco2 CORES=9-11 THREADS=3 & \
-	 lane afresh $(MAKE) --no-print-directory ci-bench-vlsu_lp ci-design-vlsu_900 ci-early-vlsu_900 ci-early-vlsu_lp CORES=12-14 THREADS=3 & \
+	 lane afresh $(MAKE) --no-print-directory ci-bench-vlsu_lp_eco3 ci-design-vlsu_lp ci-design-vlsu_900 ci-early-vlsu_900 ci-early-vlsu_lp ci-early-vlsu_lp_eco3 CORES=12-14 THREADS=3 & \
 	 wait; status=0; \
 	 for name in function eco1 eco2 afresh; do \
 	   echo "== lane $$name: exit $$(cat build/ci/$$name.status)"; grep -v '^        ' build/ci/$$name.log; \
@@ -471,15 +514,17 @@ ci-flow: place check-floorplan equivalence early
 
 # One level's lock, design and bench checks, its lock and design checks alone, and its early
 # checks on the synthesized netlist: make ci-bench-vlsu_eco1, ci-design-vlsu_900,
-# ci-early-vlsu_eco1 (vlsu_eco1, vlsu_eco2, vlsu_900 or vlsu_lp)
+# ci-early-vlsu_eco1 (vlsu_eco1, vlsu_eco2, vlsu_900, vlsu_lp or vlsu_lp_eco3)
 CI_DESIGN_vlsu_eco1 := build/eco1/design.json
 CI_DESIGN_vlsu_eco2 := build/eco2/design.json
 CI_DESIGN_vlsu_900 := $(GRADE_DIR)/design.json
 CI_DESIGN_vlsu_lp := $(LP_DIR)/design.json
+CI_DESIGN_vlsu_lp_eco3 := $(ECO3_DIR)/design.json
 CI_NETLIST_vlsu_eco1 := build/eco1/synth/vlsu.v
 CI_NETLIST_vlsu_eco2 := build/eco2/synth/vlsu.v
 CI_NETLIST_vlsu_900 := $(GRADE_DIR)/synth/vlsu.v
 CI_NETLIST_vlsu_lp := $(LP_DIR)/synth/vlsu.v
+CI_NETLIST_vlsu_lp_eco3 := $(ECO3_DIR)/synth/vlsu.v
 ci-bench-%:
 	@test -n "$(CI_DESIGN_$*)" || { echo "ci: no level $*"; exit 1; }
 	$(MAKE) --no-print-directory $(CI_DESIGN_$*)

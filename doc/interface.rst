@@ -24,7 +24,9 @@ not ship. A rule in this document that names no revision holds in all three.
 The low-power revision ``vlsu_lp`` behaves exactly as ``vlsu_eco2`` at its
 ports, and ``vlsu_lp_eco3`` adds configuration bit 9, which turns off the
 forwarding of scalar store bytes into vector loads. A rule for ``vlsu_eco2``
-holds for both of them.
+holds for both of them. A rule that names no revision holds in all five,
+and ``vlsu_lp_eco3`` differs from ``vlsu_lp`` only in when the L2 reads of
+vector loads go out while bit 9 is 1.
 
 Ports
 -----
@@ -353,8 +355,9 @@ completions between ops is free. An op completes:
 
 * a load, once its last register write has been accepted on ``rf_wr``,
 * a store, once every line write of the op has been acknowledged by the L2,
-* an op with no active element, or a packet, once the line generator reaches
-  it.
+* an op with no active element, once the line generator reaches it,
+* a packet, once the line generator reaches it and every line request of the
+  ops before it has been accepted by the L2.
 
 Register file port
 ------------------
@@ -753,7 +756,11 @@ the mirror returns that store's bytes. Where several such stores write one
 byte, the youngest wins. A vector store whose line write would overlap an
 older store still in the mirror holds that write until the entry is freed.
 A store is older than a vector op when its ``vseq`` is at or before the op's
-sequence number.
+sequence number. No window of sequence numbers applies to the mirror. A store
+that the core sent to the mirror before it sent the op on the command port
+stays older than that op however many ops have passed since, because the
+block marks the entry older once its line generator reaches the store's
+``vseq`` and keeps that mark until the entry is freed.
 
 In ``vlsu_lp_eco3`` with bit 9 at 1 for the op, a vector load takes no bytes
 from the mirror. A line request of the load waits while any older store
@@ -761,7 +768,11 @@ still in the mirror lies in its line, whether or not the store's bytes are
 among those that the load reads, and then reads the line from the L2, which
 by then holds those stores. The data returned is the same as with bit 9 at
 0. If the last such entry is freed in cycle f, the line's request
-(``l2_req_valid``) comes in cycle f + 3 at the earliest. Line requests leave
+(``l2_req_valid``) comes in cycle f + 3, provided that ``l2_req_ready`` is
+high and the L2 request limit has room. Otherwise it comes in the first later
+cycle that they allow. Only older entries in the line count, so a store that is
+younger than the load, or one in another line, never holds it. Line requests
+leave
 in program order, so the younger ops' requests wait behind it. Take ``sd``
 to 0x1008 in the mirror with ``vseq`` 20, a packet 20 that sets bit 9, and
 ``vle64.v`` 21 of 0x1000 to 0x103F. No L2 request for line 0x40 leaves while

@@ -359,8 +359,8 @@ Configuration register
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Configuration packets carry a 32-bit payload in band on the command port, and
-every packet writes every field. The base revision has one field, and the ECO
-revision adds bit 8.
+every packet writes every field. The base revision has one field, the ECO
+revision adds bit 8, and ``vlsu_lp_eco3`` adds bit 9.
 
 .. list-table::
    :header-rows: 1
@@ -391,7 +391,8 @@ revision adds bit 8.
      - No function
 
 A packet changes the limit when it reaches the line generator, after every
-older line request has left, and it never throttles an older op. Bit 8
+older line request has been accepted by the L2, and it never throttles an
+older op. Bit 8
 changes ordering and takes effect earlier, at the extent stage, where the
 packet's sequence number advances the pointer. Accesses older than the packet
 keep the previous value, which the block holds in a short history (see ECO two
@@ -690,6 +691,88 @@ Signals route on M1 to M7 only. The densest edge segment is the south edge
 under each channel, with about 300 register file pins in 32 um. M5 and M7
 offer 666 and 500 tracks there, and the pins fit on every other track.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 1.4 the low-power revision carries spare cells, so that a fix
+found after its base layers are taped out costs only metal masks. Every other
+cell of the block serves the function. A spare serves none until a change
+wires it in, and it is there only because a metal change can use nothing
+else: it can't add, move or resize a cell.
+
+The mix follows what the two ECOs added, leaving out fill (run records 015
+and 016).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 14 38
+
+   * - Kind
+     - ECO one
+     - ECO two
+     - Spare per group
+   * - XOR and XNOR (compares)
+     - 1,029
+     - 0
+     - one ``XNOR2x1``
+   * - AND and OR of 2 to 5 inputs, AO and OA gates, majority
+     - 538
+     - 208
+     - ``NAND2x1``, ``NOR2x1``, ``AOI21x1``, ``OAI21x1``, ``AOI22x1`` and
+       ``OAI22x1``
+   * - NAND, NOR, AOI and OAI
+     - 14
+     - 0
+     -
+   * - Inverters
+     - 143
+     - 163
+     - three ``INVx1``
+   * - Scan flops
+     - 74
+     - 66
+     - one ``SDFHx1``
+   * - Buffers and delay cells
+     - 8
+     - 32
+     - one ``BUFx2`` and one ``HB1xp67`` (RVT)
+   * - All
+     - 1,806
+     - 469
+     - 13, with one ``TIELOx1``
+
+Both ECOs were spread over every table entry and the 64-entry history, so at
+3.2% and 0.8% of the cells they were larger than any pool of spares. A
+change in metal is a fix of a few dozen cells in one control path. Its wide
+AND and OR gates are built from the inverting gates, which also give the
+polarity that a flop's QN output needs, and an ``AOI22`` with an inverter
+serves as a multiplexer, since the library has none. Inverters were 13% of
+what the ECOs added, and a metal change needs more of them than synthesis
+does, so a group has three. Flops were 6%, and a group has one. A metal change
+can't add a hold buffer, and a spare may stand some way from the logic it
+joins, so every group has a buffer and a delay cell.
+
+The revision has 56,309 cells without fill and taps (run record 029), so 1%
+is 563 cells. We place 44 groups of 14, or 616 cells and 68.0 um2, which
+takes the placed utilization from 48.3% to 48.6%. A change is most likely in
+the control and ordering band (ordering, mirror, line generator, extent,
+command queue), which gets 33 groups in 11 columns of three, 14.4 um apart
+across the die and about 17.5 um apart up the band. The spaces between the bank
+columns get 3, 2 and 3 groups, from west to east, and the L2 region 3, which
+stand at least 10 um clear of the east load column, since that column's M6
+tracks are 81 to 82% used. ``flow/spares.tcl`` finds the columns and the
+band from the placed banks and puts each group as a row of cells at its site
+after global placement. Detailed placement then legalizes them.
+
+Every input of a group's gates and its flop's D are tied low through the
+group's tie cell, and every output is left open. The gates and tie cells are
+marked so that no repair sizes or removes them. The flop is left free,
+because a flop that may not be touched stops the tree builder. It joins the
+clock net and ``scan_en`` when it is placed, the scan stitch puts it on a
+chain, and the tree then puts it on a register leaf, so a change that uses it
+keeps full scan and the tree. The equivalence checks read the spares as logic
+that drives no output.
+
 Power grid
 ~~~~~~~~~~
 
@@ -899,7 +982,9 @@ Revisions
 The block has three revisions. They have the same ports and the same
 latencies, and they differ only in the verdicts of the scalar check. A speed
 grade of the ECO revision, ``vlsu_900``, and a low-power revision of it,
-``vlsu_lp``, are described at the end.
+``vlsu_lp``, are described at the end, and so is ``vlsu_lp_eco3``, the
+low-power revision with ECO three. It differs from ``vlsu_lp`` only in when
+the line reads of loads go out while bit 9 is 1.
 
 .. list-table::
    :header-rows: 1
@@ -1334,15 +1419,18 @@ whether or not its bytes lie in the op's extent. Younger entries never count.
 The bit takes effect at the line generator in program order, as the L2
 request limit does. The packet carries it there and writes it when the packet
 completes, which happens only once every line request of every older op has
-left and the L2 link is idle. Every line request of an older op is therefore
+been accepted by the L2 (``l2_req_valid`` and ``l2_req_ready``). Every line
+request of an older op is therefore
 compared under the old value, and every one of a younger op under the new
 value. Records that older loads took before the change are written at their
 fills as usual. A packet completes only while the request walker holds no
 data op, so no merge is in progress when the bit changes.
 
 The wait ends when the last older entry in the line is freed. A free taken in
-cycle f clears the entry in cycle f + 2, so the request can leave at edge
-f + 2 and ``l2_req_valid`` rises for it in cycle f + 3 at the earliest. For
+cycle f clears the entry in cycle f + 2, so the request leaves at edge f + 2
+and ``l2_req_valid`` rises for it in cycle f + 3, as long as the L2 takes
+requests and the limit has room. Otherwise it leaves as soon as they allow.
+For
 example, ``sd`` to 0x1008 sits in mirror entry 3 with ``vseq`` 20, packet 20
 sets bit 9, and ``vle64.v`` 21 reads 0x1000 to 0x103F. The read of line 0x40
 waits at the compare, and so does every younger line request, since requests
@@ -1374,6 +1462,13 @@ registers, so bit 9 needs registers of its own.
    * - ``forwarding_off``
      - The bit in force, written with the limit when a packet completes and
        cleared by the reset
+
+The three registers have enables, and the rest of the block puts every such
+register group behind a clock gate. These three can't have one, because a
+metal change can add no cell, and the spare flops stand on free-running
+register leaves. Each holds its value instead through a multiplexer built
+from spare gates, an ``AOI22`` with inverters. They are the only registers of
+the block with an enable and no gate.
 
 The mirror starts a merge only while ``forwarding_off`` is 0. A read that
 hits while the bit is 1 then never merges, so it waits for no hit, as a line

@@ -1,7 +1,14 @@
 diff -u a/rtl/vlsu.sv b/rtl/vlsu.sv
 --- a/rtl/vlsu.sv
 +++ b/rtl/vlsu.sv
-@@ -248,6 +248,7 @@
+@@ -242,12 +242,14 @@
+   logic [7:0]               forward_be;
+   logic [RECORDS-1:0]       record_valid;
+   logic [RECORDS-1:0][6:0]  record_slot;
++  logic                     forwarding_off;
+ 
+   vlsu_mirror u_mirror (
+     .clk(clk),
      .reset(reset),
      .port_open(scalar_open),
      .scan_en(scan_en),
@@ -9,14 +16,6 @@ diff -u a/rtl/vlsu.sv b/rtl/vlsu.sv
      .sc_sb_alloc_valid(sc_sb_alloc_valid),
      .sc_sb_alloc_idx(sc_sb_alloc_idx),
      .sc_sb_alloc_addr(sc_sb_alloc_addr),
-@@ -286,6 +287,7 @@
-   logic [ENTRY_BITS-1:0]   request_entry;
-   logic                    request_credit;
-   logic [6:0]              request_limit;
-+  logic                    forwarding_off;
-   logic                    request_idle;
-   logic                    op_end_valid;
-   logic [ENTRY_BITS-1:0]   op_end_entry;
 @@ -354,6 +356,7 @@
      .request_entry(request_entry),
      .request_credit(request_credit),

@@ -1,6 +1,7 @@
 # Scan chains, stitched by location.
 source flow/common.tcl
-load_stage 4_global_place
+# A revision with spare cells stitches the placement that holds them.
+load_stage [expr {[info exists ::env(PLACED_STAGE)] ? $::env(PLACED_STAGE) : "4_global_place"}]
 
 set block [ord::get_db_block]
 

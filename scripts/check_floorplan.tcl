@@ -65,9 +65,10 @@ proc fill_classes {inst} {
         set output [[$inst findITerm QN] getNet]
         set eco_flop [expr {$output ne "NULL" && [$output getName] eq "${name}_QN"}]
     }
+    set spare [regexp {^spare\d+_} $name]
     set classes {}
     if {[$master isBlock]} { lappend classes macros }
-    if {$flop && !$eco_flop} { lappend classes "scan flops" }
+    if {$flop && !$eco_flop && !$spare} { lappend classes "scan flops" }
     if {[regexp {^_\d+_$} $name] || ([string match ICG* $cell] && [string match *.u_cell $name])} {
         lappend classes "other synthesized logic"
     }
@@ -79,6 +80,7 @@ proc fill_classes {inst} {
     }
     if {[regexp {^hold\d+$} $name]} { lappend classes "hold buffers" }
     if {[regexp {^eco\d+_} $name] || $eco_flop} { lappend classes "ECO logic" }
+    if {$spare} { lappend classes "spare cells" }
     return $classes
 }
 
@@ -91,7 +93,7 @@ if {$final} {
     puts [format "%-5s %-28s %s" note utilization \
         [format "%.1f%% of the core at the final database, not judged: 46 +- 3 holds at the floorplan and placement" $utilization]]
 
-    set class_names {macros "scan flops" "other synthesized logic" taps "clock tree" "port buffers" "setup repair" "hold buffers" "ECO logic"}
+    set class_names {macros "scan flops" "other synthesized logic" taps "clock tree" "port buffers" "setup repair" "hold buffers" "ECO logic" "spare cells"}
     foreach class $class_names {
         dict set class_cells $class 0
         dict set class_area $class 0.0

@@ -1,7 +1,7 @@
 # Worst setup paths of a database by class, at SS in the functional mode (make path-classes); it failed as it should on a class pattern that matched no pin.
 source flow/common.tcl
 set stage $::env(CLASS_STAGE)
-if {[string match {1[0-2]_*} $stage] || [string match {[7-9]_*} $stage]} { set ::clock_tree_built 1 }
+if {[string match {1[0-2]_*} $stage] || [string match {[7-9]_*} $stage] || $stage eq "final"} { set ::clock_tree_built 1 }
 load_stage $stage
 
 # Parasitics of the furthest step the stage has reached

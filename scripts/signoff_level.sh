@@ -8,7 +8,7 @@ mkdir -p build/signoff
   status=0
   ${MAKE:-make} --no-print-directory checks LEVEL="$level" || status=1
   taskset -c "$CORES" signoff run "signoff/$level.toml" -j "$THREADS" $SIGNOFF_FLAGS --out "build/signoff/$level" || status=1
-  if [ "$level" = vlsu_eco1 ] || [ "$level" = vlsu_eco2 ]; then
+  if [ "$level" = vlsu_eco1 ] || [ "$level" = vlsu_eco2 ] || [ "$level" = vlsu_lp_eco3 ]; then
     start=$(sed -n 's/^start *= *"\(.*\)"/\1/p' "signoff/$level.toml")
     python3 scripts/eco_moved.py "build/signoff/$level/report.json" "$start" || status=1
   fi
