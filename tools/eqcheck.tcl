@@ -1,5 +1,6 @@
 # Equivalence of a layout netlist with the RTL: tclsh tools/eqcheck.tcl NETLIST (RTL_FILES, THREADS from make;
-# an ECO level also gives EQ_WORK for its job folder and EQ_STAGES for its synthesis hints).
+# an ECO level also gives EQ_WORK for its job folder and EQ_STAGES for its synthesis hints, and a change
+# in metal EQ_REGISTERS; that step stopped as it should on a map naming a register the ladder lacks).
 # eqcheck refuses symbolic links and inputs in its working folder, so the job runs in the
 # real build folder with its inputs one folder below. Only exit 0 passes.
 set netlist [file normalize [lindex $argv 0]]
@@ -39,6 +40,40 @@ close $copy
 
 # hints from synthesis
 file copy [expr {[info exists ::env(EQ_STAGES)] ? $::env(EQ_STAGES) : "build/synth/stages"}] $inputs/stages
+
+# A change in metal puts registers on spare flops, which keep their own names. EQ_REGISTERS
+# maps each such register of the RTL to its flop, and the ladder of the synthesis hints takes
+# the flop's name in place of the one that synthesis gave.
+if {[info exists ::env(EQ_REGISTERS)]} {
+    set file [open $::env(EQ_REGISTERS)]
+    set renames [dict create]
+    foreach line [split [string trim [read $file]] \n] {
+        lassign [split $line \t] register flop
+        dict set renames $register $flop
+    }
+    close $file
+    set file [open $inputs/stages/ladder.txt]
+    set lines [split [read $file] \n]
+    close $file
+    set done [dict create]
+    set ladder {}
+    foreach line $lines {
+        set fields [split $line \t]
+        set register [lindex $fields 0]
+        if {[dict exists $renames $register] && [lindex $fields 1] eq "kept"} {
+            lset fields 2 [dict get $renames $register]
+            dict set done $register 1
+        }
+        lappend ladder [join $fields \t]
+    }
+    dict for {register flop} $renames {
+        if {![dict exists $done $register]} { puts "eqcheck: $register of EQ_REGISTERS is not in the synthesis ladder"; exit 1 }
+    }
+    set file [open $inputs/stages/ladder.txt w]
+    puts -nonewline $file [join $ladder \n]
+    close $file
+    puts "eqcheck: [dict size $renames] registers under their spare flops' names"
+}
 
 # Where the reference holds x (undriven nets, indexes past an end, open cases), an x may
 # take either value in the netlist, as synthesis was free to choose.

@@ -29,7 +29,8 @@ EQUIVALENCE_RUN = RTL_FILES="$(RTL_FILES)" EQ_WORK=build/equivalence THREADS=$(T
 # equivalence of a revision's final netlist with its patched RTL: $(call LEVEL_EQUIVALENCE_RUN,LEVEL)
 # with the revision's design description, synthesis hints and job folder under build/LEVEL
 LEVEL_EQUIVALENCE_RUN = RTL_FILES="$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' build/$(1)/design.json)" \
-	EQ_WORK=build/$(1)/equivalence EQ_STAGES=build/$(1)/synth/stages THREADS=$(THREADS) $(PIN) tclsh tools/eqcheck.tcl
+	EQ_WORK=build/$(1)/equivalence EQ_STAGES=build/$(1)/synth/stages \
+	$(if $(filter vlsu_lp_eco3,$(1)),EQ_REGISTERS=build/$(1)/pnr/registers.txt) THREADS=$(THREADS) $(PIN) tclsh tools/eqcheck.tcl
 
 # synthesis of a revision's patched RTL: $(call LEVEL_SYNTH_RUN,LEVEL), file list from its design
 # description, which is read as the command is expanded
