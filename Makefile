@@ -402,7 +402,7 @@ $(ECO3_DIR)/synth/vlsu.v: $(STAMPS)/vlsu_lp_eco3_synth.hash
 
 $(STAMPS)/vlsu_lp_eco3_change.hash: $(LP_PNR)/12_final.odb FORCE
 	$(call stamp,vlsu_lp_eco3_change,flow/eco3.tcl flow/eco_common.tcl $(FLOW_COMMON) $(LP_PNR)/12_final.odb,$(PNR_RUN))
-$(ECO3_DIR)/pnr/final.odb $(ECO3_DIR)/pnr/final.def $(ECO3_DIR)/pnr/final.v: $(STAMPS)/vlsu_lp_eco3_change.hash
+$(ECO3_DIR)/pnr/final.odb $(ECO3_DIR)/pnr/final.def $(ECO3_DIR)/pnr/final.v $(ECO3_DIR)/pnr/registers.txt: $(STAMPS)/vlsu_lp_eco3_change.hash
 	@mkdir -p $(ECO3_DIR)/pnr
 	$(PNR_RUN) flow/eco3.tcl > $(ECO3_DIR)/pnr/eco3.log 2>&1 || { tail -20 $(ECO3_DIR)/pnr/eco3.log; exit 1; }
 	@grep '^eco' $(ECO3_DIR)/pnr/eco3.log
@@ -478,7 +478,7 @@ equivalence: $(PLACED_NETLIST)
 EQ_NETLIST_vlsu_900 := build/vlsu_900/pnr/12_final.v
 EQ_NETLIST_vlsu_lp := build/vlsu_lp/pnr/12_final.v
 equivalence-%:
-	@for file in $(or $(EQ_NETLIST_$*),build/$*/pnr/final.v) build/$*/synth/stages build/$*/design.json; do \
+	@for file in $(or $(EQ_NETLIST_$*),build/$*/pnr/final.v) build/$*/synth/stages build/$*/design.json $(if $(filter vlsu_lp_eco3,$*),build/$*/pnr/registers.txt); do \
 	   test -e $$file || { echo "equivalence: $$file is missing"; exit 1; }; done
 	$(call LEVEL_EQUIVALENCE_RUN,$*) $(or $(EQ_NETLIST_$*),build/$*/pnr/final.v)
 

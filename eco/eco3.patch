@@ -35,46 +35,49 @@ diff -u a/rtl/vlsu_line_gen.sv b/rtl/vlsu_line_gen.sv
    input  logic                    request_idle,
    output logic                    op_end_valid,
    output logic [ENTRY_BITS-1:0]   op_end_entry,
-@@ -207,6 +208,15 @@
+@@ -207,6 +208,18 @@
    always_ff @(posedge buffer_clk)
      buffered <= prepared;
  
-+  // Bit 9 of a packet's payload rides beside the walker registers. It follows w1_start at
-+  // every load and step of w1, not only at a load, but only a packet's copy is ever read,
++  // Bit 9 of a packet's payload rides beside the walker registers. Its three registers were
++  // added in metal on spare flops, which sit on free-running clock leaves, so they load
++  // through an enable where the rest of the block has a clock gate. w1's copy follows w1_start
++  // at every load and step of w1, not only at a load, but only a packet's copy is ever read,
 +  // and w1 does not step while it holds a packet.
 +  logic buffered_forwarding_off;
 +  logic w1_forwarding_off;
 +
-+  always_ff @(posedge buffer_clk)
-+    buffered_forwarding_off <= cmd.base[9];
++  always_ff @(posedge clk)
++    if (buffer_take)
++      buffered_forwarding_off <= cmd.base[9];
 +
    // ---------------------------------------------------------------------------------------
    // request walker
  
-@@ -341,6 +351,7 @@
-   always_ff @(posedge w1_clk) begin
-     w1 <= w1_load ? w1_start : w1_next;
+@@ -343,6 +356,10 @@
      w1_position <= w1_load ? position_first : w1_position_next;
-+    w1_forwarding_off <= buffer_valid ? buffered_forwarding_off : cmd.base[9];
    end
  
++  always_ff @(posedge clk)
++    if (w1_enable)
++      w1_forwarding_off <= buffer_valid ? buffered_forwarding_off : cmd.base[9];
++
    // walker state and store progress
-@@ -393,10 +404,13 @@
-   );
- 
-   always_ff @(posedge limit_clk)
--    if (reset)
-+    if (reset) begin
-       limit <= '0;
--    else
-+      forwarding_off <= 1'b0;
-+    end else begin
+   assign loads_pending = ~load_queue_empty | w2_valid | l1_valid | loads_busy;
+   assign w1_store_start = w1_valid & w1.store & ~w1_started & ~loads_pending;
+@@ -398,6 +415,12 @@
+     else
        limit <= w1.payload;
-+      forwarding_off <= w1_forwarding_off;
-+    end
  
++  always_ff @(posedge clk)
++    if (reset)
++      forwarding_off <= 1'b0;
++    else if (w1_done & w1.packet)
++      forwarding_off <= w1_forwarding_off;
++
    // store line slot
    vlsu_clock_gate u_gate_slot (
+     .clk(clk),
 diff -u a/rtl/vlsu_mirror.sv b/rtl/vlsu_mirror.sv
 --- a/rtl/vlsu_mirror.sv
 +++ b/rtl/vlsu_mirror.sv

@@ -18,8 +18,9 @@ set snapshot [eco_snapshot]
 set before [eco_net_pins]
 global_route -start_incremental
 
-# free spares by cell
+# free spares by cell, and the RTL's registers that spare flops take
 set held {}
+set registers {}
 set spares [dict create]
 foreach inst [$block getInsts] {
     if {![regexp {^spare\d+_} [$inst getName]] || [string match TIE* [[$inst getMaster] getName]]} continue
@@ -55,6 +56,7 @@ proc take_spare {cell x y output} {
     }
     if {[string match SDFH* $cell]} {
         set net [[$inst findITerm QN] getNet]
+        lappend ::registers [list $output [$inst getName]]
     } else {
         set net [odb::dbNet_create $block $output]
         [$inst findITerm Y] connect $net
@@ -107,7 +109,7 @@ set reset_n [nearest_copy [eco_pin_net "reset\$_DFF_P_" QN] $limit_x $limit_y]
 
 # buffered_forwarding_off: D = take ? base[9] : itself
 lassign [place_of $buffer_gate] x y
-lassign [take_spare SDFHx1_ASAP7_75t_L $x $y buffered_forwarding_off] buffered_flop buffered_n
+lassign [take_spare SDFHx1_ASAP7_75t_L $x $y u_line_gen.buffered_forwarding_off] buffered_flop buffered_n
 lassign [take_spare INVx1_ASAP7_75t_L $x $y eco3_take_n] gate take_n
 wire $gate [list A $take]
 lassign [take_spare AOI22x1_ASAP7_75t_L $x $y eco3_buffered_next] gate buffered_next
@@ -116,7 +118,7 @@ wire $buffered_flop [list D $buffered_next]
 
 # w1_forwarding_off: D = w1_enable ? (buffer_valid ? buffered : base[9]) : itself
 lassign [place_of $walker_gate] x y
-lassign [take_spare SDFHx1_ASAP7_75t_L $x $y w1_forwarding_off] walker_flop walker_n
+lassign [take_spare SDFHx1_ASAP7_75t_L $x $y u_line_gen.w1_forwarding_off] walker_flop walker_n
 lassign [take_spare INVx1_ASAP7_75t_L $x $y eco3_buffer_valid] gate buffer_valid
 wire $gate [list A $buffer_valid_n]
 lassign [take_spare AOI22x1_ASAP7_75t_L $x $y eco3_start] gate start
@@ -130,7 +132,7 @@ wire $gate [list A1 $walker_enable A2 $start_n B1 $walker_enable_n B2 $walker_n]
 wire $walker_flop [list D $walker_next]
 
 # forwarding_off: D = limit enable ? (~reset & w1 copy) : itself
-lassign [take_spare SDFHx1_ASAP7_75t_L $limit_x $limit_y forwarding_off] forwarding_flop forwarding_n
+lassign [take_spare SDFHx1_ASAP7_75t_L $limit_x $limit_y u_line_gen.forwarding_off] forwarding_flop forwarding_n
 lassign [take_spare INVx1_ASAP7_75t_L $limit_x $limit_y eco3_walker] gate walker
 wire $gate [list A $walker_n]
 lassign [take_spare NAND2x1_ASAP7_75t_L $limit_x $limit_y eco3_kept_n] gate kept_n
@@ -183,6 +185,11 @@ set file [open $reports/final_drc.rpt]
 set markers [regexp -all {violation type} [read $file]]
 close $file
 puts "eco3 final: $markers routing markers"
+
+# The registers keep their spares' names, so the equivalence tool gets the map as a hint.
+set file [open $out_dir/registers.txt w]
+foreach register $registers { puts $file [join $register \t] }
+close $file
 
 write_db $out_dir/final.odb
 write_def $out_dir/final.def
