@@ -10,6 +10,12 @@ set block [ord::get_db_block]
 # gate of its own (vlsu_lp), the gates stand beside their pins and each drives a leaf buffer
 # for its one pin, so that the gate sees a small load and the leaf can be sized as in the base.
 set clock_net [[$block findBTerm clk] getNet]
+
+# a net or cell name from a bank's instance name and a suffix
+proc bank_clock_name {bank suffix} {
+    return [string map {. _ [ _ ] _ \\ {}} [$bank getName]]_$suffix
+}
+
 set leaf_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 foreach bank [$block getInsts] {
@@ -26,7 +32,8 @@ foreach bank [$block getInsts] {
         lassign [$pin getAvgXY] found x y
         $gate setLocation [expr {$x + $side * round(3.5 * $dbu)}] $y
         $gate setPlacementStatus PLACED
-        set name [string map {. _ [ _ ] _ \\ {}} [$bank getName]]_[[$pin getMTerm] getName]_clock
+        set pin_name [[$pin getMTerm] getName]
+        set name [bank_clock_name $bank ${pin_name}_clock]
         set buffer [odb::dbInst_create $block $leaf_master ${name}_buffer]
         set net [odb::dbNet_create $block $name]
         $net setSigType CLOCK
@@ -40,7 +47,7 @@ foreach bank [$block getInsts] {
     }
     if {$gated} continue
     lassign [$read getAvgXY] found x y
-    set name [string map {. _ [ _ ] _ \\ {}} [$bank getName]]_clock
+    set name [bank_clock_name $bank clock]
     set buffer [odb::dbInst_create $block $leaf_master ${name}_buffer]
     set net [odb::dbNet_create $block $name]
     $net setSigType CLOCK
@@ -80,26 +87,58 @@ report_clock_latency
 # registers' mean, within a slew that keeps the pins under the limit at TT, and one still
 # more than 8 ps early gets a BUFx2 in front of it, at most two. These buffers are kept out
 # of the later repairs.
+#
+# A gated pin (vlsu_lp) must also stay after the earliest register at FF. Its gate and leaf
+# speed up more at the fast corner than the register leaves do, and pins sized to the mean at
+# SS came out up to 0.8 ps ahead of the earliest register at FF, where no LVT size kept them
+# behind it. So a gated pin takes the leaf, of either LVT or the slower RVT, nearest the mean
+# at SS among those whose early arrival stays 3 ps after the registers' earliest, where one
+# does.
 proc late_arrival {iterm} { get_property [sta::db_to_sta_pin $iterm] arrival_max_rise }
+proc early_arrival {iterm} { get_property [sta::db_to_sta_pin $iterm] arrival_min_rise }
 proc late_slew {iterm} { expr {1e12 * [[sta::db_to_sta_pin $iterm] slew rise max]} }
-proc size_leaf {leaf pin mean} {
+# whether a leaf takes its clock from a clock gate, through the tree's buffers
+proc fed_by_gate {leaf} {
+    while {[string match BUF* [[$leaf getMaster] getName]]} {
+        set driver [[[$leaf findITerm A] getNet] getFirstOutput]
+        if {$driver eq "NULL"} { return 0 }
+        set leaf [$driver getInst]
+    }
+    return [string match ICG* [[$leaf getMaster] getName]]
+}
+proc size_leaf {leaf pin mean {floor ""}} {
     set best ""
+    set safe ""
     set sizes {BUFx3 BUFx4 BUFx6f BUFx8 BUFx10 BUFx12 BUFx16f}
     if {[string match ICG* [[$leaf getMaster] getName]]} { set sizes {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5} }
+    set flavours [expr {$floor eq "" ? {L} : {L R}}]
     set cell [sta::db_to_sta_inst $leaf]
-    foreach size $sizes {
-        replace_cell $cell ${size}_ASAP7_75t_L
-        set gap [expr {abs([late_arrival $pin] - $mean)}]
-        if {[late_slew $pin] < 60.0 && ($best eq "" || $gap < [lindex $best 1])} { set best [list $size $gap] }
+    foreach flavour $flavours {
+        foreach size $sizes {
+            replace_cell $cell ${size}_ASAP7_75t_$flavour
+            set gap [expr {abs([late_arrival $pin] - $mean)}]
+            set slew_met [expr {[late_slew $pin] < 60.0}]
+            if {$flavour eq "L" && $slew_met && ($best eq "" || $gap < [lindex $best 1])} { set best [list ${size}_ASAP7_75t_L $gap] }
+            if {$floor ne "" && $slew_met && [early_arrival $pin] >= $floor && ($safe eq "" || $gap < [lindex $safe 1])} {
+                set safe [list ${size}_ASAP7_75t_$flavour $gap]
+            }
+        }
     }
-    replace_cell $cell [lindex $best 0]_ASAP7_75t_L
-    return [lindex $best 0]
+    if {$safe ne ""} { set best $safe }
+    replace_cell $cell [lindex $best 0]
+    return [regsub {_ASAP7_75t_L$} [lindex $best 0] {}]
 }
+
 set arrivals {}
+set early_arrivals {}
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} { lappend arrivals [late_arrival [$inst findITerm CLK]] }
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        lappend arrivals [late_arrival [$inst findITerm CLK]]
+        lappend early_arrivals [early_arrival [$inst findITerm CLK]]
+    }
 }
 set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set early_floor [expr {[tcl::mathfunc::min {*}$early_arrivals] + 3.0}]
 set bank_leaves [dict create]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $macro_master} continue
@@ -111,17 +150,21 @@ foreach inst [$block getInsts] {
 }
 dict for {name entry} $bank_leaves {
     lassign $entry leaf pin
-    set size [size_leaf $leaf $pin $mean]
+    set floor ""
+    if {[fed_by_gate $leaf]} { set floor $early_floor }
+    set size [size_leaf $leaf $pin $mean $floor]
     set input [expr {[string match ICG* $size] ? "CLK" : "A"}]
     for {set delays 0} {$delays < 2 && $mean - [late_arrival $pin] > 8.0} {incr delays} {
         set delay_name ${name}_delay
         if {$input eq "CLK"} {
-            set delay_name [string map {. _ [ _ ] _ \\ {}} [[$pin getInst] getName]]_[[$pin getMTerm] getName]_${delays}_clock_delay
+            set bank [$pin getInst]
+            set pin_name [[$pin getMTerm] getName]
+            set delay_name [bank_clock_name $bank ${pin_name}_${delays}_clock_delay]
         }
         insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [sta::db_to_sta_pin [$leaf findITerm $input]] \
             -buffer_name $delay_name -net_name $delay_name
         set_dont_touch [sta::db_to_sta_inst [[[[$leaf findITerm $input] getNet] getFirstOutput] getInst]]
-        set size [size_leaf $leaf $pin $mean]
+        set size [size_leaf $leaf $pin $mean $floor]
     }
 
     # A gated pin that is still more than 8 ps late takes its gate's clock from the tree one
@@ -135,7 +178,7 @@ dict for {name entry} $bank_leaves {
             set upper_net [[$upper findITerm A] getNet]
             $gate_clock disconnect
             $gate_clock connect $upper_net
-            set size [size_leaf $leaf $pin $mean]
+            set size [size_leaf $leaf $pin $mean $floor]
             set raised 1
         }
     }
