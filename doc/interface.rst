@@ -772,8 +772,7 @@ by then holds those stores. The data returned is the same as with bit 9 at
 high and the L2 request limit has room. Otherwise it comes in the first later
 cycle that they allow. Only older entries in the line count, so a store that is
 younger than the load, or one in another line, never holds it. Line requests
-leave
-in program order, so the younger ops' requests wait behind it. Take ``sd``
+leave in program order, so the younger ops' requests wait behind it. Take ``sd``
 to 0x1008 in the mirror with ``vseq`` 20, a packet 20 that sets bit 9, and
 ``vle64.v`` 21 of 0x1000 to 0x103F. No L2 request for line 0x40 leaves while
 the store is in the mirror. Once the entry is freed in cycle 500, the read of
@@ -788,8 +787,7 @@ block, so it acts two edges late. All block state is cleared by the reset,
 and the block comes out of it empty, with the L2 request limit at 128,
 in ``vlsu_eco2``, bit 8 at 0 for every sequence number, and in
 ``vlsu_lp_eco3`` bit 9 at 0, so that no packet from before the reset is in
-force after it. It then expects sequence number
-0 next, and vector issue restarts its numbering at 0.
+force after it. It then expects sequence number 0 next, and vector issue restarts its numbering at 0.
 
 .. list-table::
    :header-rows: 1

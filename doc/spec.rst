@@ -1420,9 +1420,8 @@ The bit takes effect at the line generator in program order, as the L2
 request limit does. The packet carries it there and writes it when the packet
 completes, which happens only once every line request of every older op has
 been accepted by the L2 (``l2_req_valid`` and ``l2_req_ready``). Every line
-request of an older op is therefore
-compared under the old value, and every one of a younger op under the new
-value. Records that older loads took before the change are written at their
+request of an older op is therefore compared under the old value, and every
+one of a younger op under the new value. Records that older loads took before the change are written at their
 fills as usual. A packet completes only while the request walker holds no
 data op, so no merge is in progress when the bit changes.
 
@@ -1430,8 +1429,7 @@ The wait ends when the last older entry in the line is freed. A free taken in
 cycle f clears the entry in cycle f + 2, so the request leaves at edge f + 2
 and ``l2_req_valid`` rises for it in cycle f + 3, as long as the L2 takes
 requests and the limit has room. Otherwise it leaves as soon as they allow.
-For
-example, ``sd`` to 0x1008 sits in mirror entry 3 with ``vseq`` 20, packet 20
+For example, ``sd`` to 0x1008 sits in mirror entry 3 with ``vseq`` 20, packet 20
 sets bit 9, and ``vle64.v`` 21 reads 0x1000 to 0x103F. The read of line 0x40
 waits at the compare, and so does every younger line request, since requests
 leave in program order. The core frees entry 3 in cycle 500 once the store has

@@ -222,6 +222,11 @@ registers ``sc_sb_*`` at the west edge, qualified by ``port_open``.
      - The request may leave. For a read, the forwarding records of its hits
        are taken in this cycle. For a write, no older entry overlaps its
        bytes. It may come any number of cycles after ``compare_valid``
+   * - ``forwarding_off``
+     - in
+     - In ``vlsu_lp_eco3``, configuration bit 9 in force at the line
+       generator. While it is 1 no merge starts, so a read that hits an
+       older entry in its line waits until none is left and takes no record
    * - ``fill_valid``, ``fill_slot``
      - in
      - The fill of this load slot is written into the banks in this cycle
@@ -494,6 +499,9 @@ Every handshake below is ``*_valid`` and ``*_ready`` as in the conventions.
    * - ``request_limit``
      - line generator, L2 interface
      - The limit set by the last packet
+   * - ``forwarding_off``
+     - line generator, mirror
+     - In ``vlsu_lp_eco3``, bit 9 of the last packet, written with the limit
    * - ``op_end_*``
      - line generator, L2 interface
      - The request walker has finished the op in this entry
