@@ -234,6 +234,15 @@ hold-buffers:
 	CHECK_DB=$(FINAL_DB) FUNC_SDC=$(LEVEL_SDC) $(PNR_RUN) scripts/hold_buffers.tcl > $(CHECKS_DIR)/hold_buffers.log 2>&1 || { tail -5 $(CHECKS_DIR)/hold_buffers.log; exit 1; }
 	@grep '^hold buffers' $(CHECKS_DIR)/hold_buffers.log
 
+# Spare cells of a revision's final database by kind and region, used and left:
+# make spares LEVEL=vlsu_lp or vlsu_lp_eco3. It reads the database and builds nothing.
+.PHONY: spares
+spares:
+	@test -n "$(LEVEL_DB)" || { echo "spares: no level '$(LEVEL)'"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)
+	CHECK_DB=$(FINAL_DB) $(PNR_RUN) scripts/spares.tcl > $(CHECKS_DIR)/spares.log 2>&1 || { tail -5 $(CHECKS_DIR)/spares.log; exit 1; }
+	@sed -n '/^spares by kind/,$$p' $(CHECKS_DIR)/spares.log
+
 # ECO levels. Each starts from the final database of the level below: the patched RTL is
 # synthesized for the equivalence checks, the ECO's added logic on its own, and the change,
 # its route and repair, fill and the GDS follow as stages of their own.
