@@ -52,15 +52,15 @@ vlsu_eco2,synth_cells,47255
 vlsu_eco2,timed_endpoints,67062
 vlsu_eco2,wire_length_um,564571
 vlsu_lp,bench_load_cycles_per_register,2
-vlsu_lp,cell_area_um2,9696.87
+vlsu_lp,cell_area_um2,9851.4
 vlsu_lp,core_area_um2,28585.4
 vlsu_lp,die_area_um2,30070.9
 vlsu_lp,excepted_endpoints,0
 vlsu_lp,exceptions,2
-vlsu_lp,hold_slack_ns,0.00303
+vlsu_lp,hold_slack_ns,0.003021
 vlsu_lp,period_ns,1.25
-vlsu_lp,power_mw,39.0047
-vlsu_lp,setup_slack_ns,0.107755
+vlsu_lp,power_mw,39.1297
+vlsu_lp,setup_slack_ns,0.108935
 vlsu_lp,synth_cells,46646
-vlsu_lp,timed_endpoints,67126
-vlsu_lp,wire_length_um,546884
+vlsu_lp,timed_endpoints,67214
+vlsu_lp,wire_length_um,549299
