@@ -21,7 +21,7 @@ units = [
     ("Channel ends", [("u_rf_if", "#bcbd22")]),
 ]
 colours = {unit: colour for _, members in units for unit, colour in members}
-colours.update({"buffer": "#9a9a9a", "bank": "#e4e4e4", "line": "#000000", "text": "#ffffff"})
+colours.update({"buffer": "#9a9a9a", "bank": "#e4e4e4", "spare": "#17becf", "line": "#000000", "text": "#ffffff"})
 
 # cell sizes
 sizes = {}
@@ -87,6 +87,7 @@ if die is None or not names:
 # kinds of cell
 unit_name = re.compile(r"(u_[a-z0-9_]+)\.")
 logic_name = re.compile(r"_\d+_$")
+spare_name = re.compile(r"spare\d+_")
 label = [None] * len(names)
 kind = []
 for number, (name, master) in enumerate(zip(names, masters)):
@@ -95,6 +96,8 @@ for number, (name, master) in enumerate(zip(names, masters)):
         kind.append("fill")
     elif master.startswith("fakeregfile"):
         kind.append("bank")
+    elif spare_name.match(name):
+        kind.append("spare")
     elif match and match.group(1) in colours:
         kind.append("unit")
         label[number] = match.group(1)
@@ -153,6 +156,8 @@ for number, box in enumerate(boxes):
     if kind[number] == "bank":
         key = "bank"
         outline(box, scale // 2)
+    elif kind[number] == "spare":
+        key = "spare"
     elif kind[number] == "buffer" or label[number] is None:
         key = "buffer"
     else:
@@ -183,6 +188,8 @@ for region, members in units:
         legend(unit, unit)
     y -= 2.2
 legend("buffers", "buffer")
+if counts["spare"]:
+    legend("spare cells", "spare")
 legend("banks", "bank")
 
 # Every layer is drawn solid, with the outlines and text last. The text layer takes the
