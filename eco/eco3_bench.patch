@@ -264,17 +264,19 @@ diff -u a/tb/vlsu_tb.sv b/tb/vlsu_tb.sv
    endtask
  
    // Bit 8 of a packet and the scalar stores after it: the cases of the
-@@ -2864,6 +2946,215 @@
+@@ -2864,6 +2946,217 @@
      settle("bit 8 cleared by a reset");
    endtask
  
 +  // Bit 9 of a packet: the cases of the interface specification. A line read under the bit
-+  // waits until no older store is left in its line, whatever bytes the store writes, and a
-+  // younger store never holds it. Loads on either side of a packet that changes the bit take
-+  // the value before and after it. Seen to fail with bit 9 ignored, with the wait skipped and
-+  // no record taken, with younger stores holding the read, and with the bit kept once set, and
-+  // the guards on the stimulus with a younger store moved into the extent of its load and with
-+  // the store outside the extent freed first.
++  // waits until no older store is left in its line, whatever bytes the store writes, and
++  // leaves in cycle f + 3 after the last free while the L2 is ready and the limit has room.
++  // A younger store never holds it. Loads on either side of a packet that changes the bit take
++  // the value before and after it. Seen to fail with the read brought out at f + 4, with
++  // younger stores holding a read under the bit, with the bit stuck at 1 and with the buffer's
++  // copy of the bit stuck at 1, and the guards on the stimulus with the store outside the
++  // extent freed first, with the younger stores allocated late and with loads sent too late
++  // to meet the store.
 +  task automatic test_forwarding_off();
 +    vector_op load;
 +    vector_op behind;
@@ -312,10 +314,9 @@ diff -u a/tb/vlsu_tb.sv b/tb/vlsu_tb.sv
 +    if (younger.free_cycle >= 0 && younger.free_cycle < load.last_request_cycle)
 +      fail($sformatf("the line read of %s in cycle %0d waited for the younger %s, freed in cycle %0d",
 +                     load.describe(), load.last_request_cycle, younger.describe(), younger.free_cycle));
-+    for (int b = 0; b < 8; b++)
-+      if (rf_regs.bytes[2 * 64 + 8 + b] != older.value[8*b +: 8])
-+        fail($sformatf("%s returned 0x%02h in byte %0d of v2, the older %s wrote 0x%02h", load.describe(),
-+                       rf_regs.bytes[2 * 64 + 8 + b], 8 + b, older.describe(), older.value[8*b +: 8]));
++    if (load.least_wait != 3)
++      fail($sformatf("line read of %s came in cycle f + %0d after the last older store in its line was freed in cycle f, with the L2 ready and the limit open (f + 3)",
++                     load.describe(), load.least_wait));
 +    $display("bit 9: line read of %s held until the last older store left in cycle %0d, l2_req_valid in cycle %0d (f + %0d)",
 +             load.describe(), outside.free_cycle, outside.free_cycle + load.least_wait, load.least_wait);
 +
@@ -374,8 +375,9 @@ diff -u a/tb/vlsu_tb.sv b/tb/vlsu_tb.sv
 +  // Resets in mid-traffic with bit 9 set and a load held at the mirror. The reset clears the
 +  // bit, so a load of a line with an older store in the mirror forwards after it, and every
 +  // port that the block opens takes a transfer in its first ready cycle. Seen to fail with the
-+  // bit kept through the reset, and the guards on the stimulus with the store freed early,
-+  // the responses all taken before the reset and the first command held back.
++  // bit kept through the reset and with the bit reset to 1, and the guards on the stimulus with
++  // the store freed early, the responses all taken before the reset, the first command held
++  // back and the scalar load left out.
 +  task automatic test_reset_forwarding_off();
 +    int low_cycles [3];
 +    string ports [4];
@@ -480,7 +482,7 @@ diff -u a/tb/vlsu_tb.sv b/tb/vlsu_tb.sv
    // Reset in mid-traffic, then an access on every port as soon as it is ready
    task automatic test_reset();
      int low_cycles [3];
-@@ -2997,6 +3288,8 @@
+@@ -2997,6 +3290,8 @@
        random_traffic(25, 60, 5, 32);
        settle($sformatf("timed reset %0d", round));
      end
@@ -489,7 +491,7 @@ diff -u a/tb/vlsu_tb.sv b/tb/vlsu_tb.sv
    endtask
  
    // Cases of the design review
-@@ -3684,6 +3977,11 @@
+@@ -3684,6 +3979,11 @@
        default: fail($sformatf("unknown test '%s'", test_name));
      endcase
      settle("end of run");
