@@ -264,7 +264,7 @@ diff -u a/tb/vlsu_tb.sv b/tb/vlsu_tb.sv
    endtask
  
    // Bit 8 of a packet and the scalar stores after it: the cases of the
-@@ -2864,6 +2946,217 @@
+@@ -2864,6 +2946,286 @@
      settle("bit 8 cleared by a reset");
    endtask
  
@@ -272,9 +272,11 @@ diff -u a/tb/vlsu_tb.sv b/tb/vlsu_tb.sv
 +  // waits until no older store is left in its line, whatever bytes the store writes, and
 +  // leaves in cycle f + 3 after the last free while the L2 is ready and the limit has room.
 +  // A younger store never holds it. Loads on either side of a packet that changes the bit take
-+  // the value before and after it. Seen to fail with the read brought out at f + 4, with
-+  // younger stores holding a read under the bit, with the bit stuck at 1 and with the buffer's
-+  // copy of the bit stuck at 1, and the guards on the stimulus with the store outside the
++  // the value before and after it, also while the packet waits for the L2 to take the older
++  // load's requests. Seen to fail with the read brought out at f + 4, with younger stores
++  // holding a read under the bit, with the bit stuck at 1, with the buffer's copy of the bit
++  // stuck at 1, with the walker's copy loaded in every cycle and with a packet completing
++  // ahead of the older requests, and the guards on the stimulus with the store outside the
 +  // extent freed first, with the younger stores allocated late and with loads sent too late
 +  // to meet the store.
 +  task automatic test_forwarding_off();
@@ -370,6 +372,36 @@ diff -u a/tb/vlsu_tb.sv b/tb/vlsu_tb.sv
 +    if (second.reads_beside_entry != 1)
 +      fail($sformatf("%s after the packet (0) did not forward from %s, freed in cycle %0d", second.describe(),
 +                     younger.describe(), younger.free_cycle));
++
++    // Packet (1), then packet (0), each held in the line generator while the L2 holds back the
++    // older load's second line, with the next load taken behind it. Bit 9 of that load's base
++    // is the opposite of the packet's bit, so the bit must come from the packet alone.
++    for (int k = 0; k < 2; k++) begin
++      vector_op packet;
++      bit [39:0] line;
++      bit off;
++      off = k == 0;
++      line = area + 40'h6000 + 40'(k) * 40'h1000 + (off ? 40'h0 : 40'h200);
++      entry = push_scalar(1, line + 40'h8, 8, random_data());
++      entry.drain_delay = 120;
++      first = push_op(KIND_LOAD, 0, area + 40'h8000 + 40'(k) * 40'h1000, 0, 16, 0, 3, 0, 20);
++      ready_hold_op = first;
++      ready_hold_cycles = 30;
++      packet = push_config(off ? 32'h200 : 32'h0);
++      second = push_op(KIND_LOAD, 0, line, 0, 8, 0, 3, 0, 24);
++      settle($sformatf("packet (%0d) held behind the L2 with a load behind it", off));
++      ready_hold_op = null;
++      if (packet.done_cycle <= first.last_request_cycle || second.taken_cycle < 0
++          || second.taken_cycle >= packet.done_cycle)
++        fail($sformatf("%s completed in cycle %0d, the older load's last request was taken in cycle %0d and the younger load in cycle %0d",
++                       packet.describe(), packet.done_cycle, first.last_request_cycle, second.taken_cycle));
++      if (off && second.reads_held != 1)
++        fail($sformatf("%s behind %s did not wait for %s, freed in cycle %0d", second.describe(),
++                       packet.describe(), entry.describe(), entry.free_cycle));
++      if (!off && second.reads_beside_entry != 1)
++        fail($sformatf("%s behind %s did not forward from %s, freed in cycle %0d", second.describe(),
++                       packet.describe(), entry.describe(), entry.free_cycle));
++    end
 +  endtask
 +
 +  // Resets in mid-traffic with bit 9 set and a load held at the mirror. The reset clears the
@@ -477,12 +509,49 @@ diff -u a/tb/vlsu_tb.sv b/tb/vlsu_tb.sv
 +      $display("reset of %0d cycles with bit 9 set released in cycle %0d, first transfers:%s, stale response in cycle +%0d",
 +               low_cycles[round], release_cycle, report, stale_taken - release_cycle);
 +    end
++
++    // Packet (1) as the last command before the reset, completed while the L2 still owes the
++    // older store's acknowledgements. Seen to fail with the bit written whenever the request
++    // walker holds a packet rather than when the packet completes, and the guards with the
++    // L2 holding back the store's requests and with every acknowledgement taken early.
++    begin
++      bit [39:0] area;
++      vector_op store_op;
++      vector_op packet;
++      vector_op after;
++      scalar_access store;
++      int waited;
++      area = 40'h00_007a_0000;
++      default_settings();
++      store_op = push_op(KIND_STORE, 0, area, 0, 32, 0, 3, 0, 8);
++      store_op.extra_latency = 80;
++      packet = push_config(32'h200);
++      waited = 0;
++      while (packet.done_cycle < 0) begin
++        @(sampled);
++        waited = waited + 1;
++        if (waited > 400)
++          fail($sformatf("%s did not complete", packet.describe()));
++      end
++      wait_cycles(2);
++      if (store_op.responses_taken == store_op.requests.size())
++        fail($sformatf("%s was acknowledged before the reset", store_op.describe()));
++      reset_block(2);
++
++      store = push_buffered_store(area + 40'h1008, 8, random_data(), 60);
++      after = push_op(KIND_LOAD, 0, area + 40'h1000, 0, 8, 0, 3, 0, 16);
++      wait_release();
++      settle("reset behind a completed packet (1)");
++      if (after.reads_beside_entry != 1)
++        fail($sformatf("%s after the reset did not forward from %s, freed in cycle %0d: bit 9 outlived the reset",
++                       after.describe(), store.describe(), store.free_cycle));
++    end
 +  endtask
 +
    // Reset in mid-traffic, then an access on every port as soon as it is ready
    task automatic test_reset();
      int low_cycles [3];
-@@ -2997,6 +3290,8 @@
+@@ -2997,6 +3359,8 @@
        random_traffic(25, 60, 5, 32);
        settle($sformatf("timed reset %0d", round));
      end
@@ -491,7 +560,7 @@ diff -u a/tb/vlsu_tb.sv b/tb/vlsu_tb.sv
    endtask
  
    // Cases of the design review
-@@ -3684,6 +3979,11 @@
+@@ -3684,6 +4048,11 @@
        default: fail($sformatf("unknown test '%s'", test_name));
      endcase
      settle("end of run");
