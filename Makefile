@@ -180,7 +180,8 @@ views:
 # does not measure. They read what the flow has built and build nothing, so a missing input
 # fails its check. Every check runs and prints one line, and the target fails if any failed.
 # LEVEL picks the revision: vlsu (the base), vlsu_eco1, vlsu_eco2, the grade vlsu_900, the
-# low-power revision vlsu_lp or its ECO three, vlsu_lp_eco3.
+# low-power revision vlsu_lp or its ECO three, vlsu_lp_eco3, whose checks also run the mutants
+# of the ECO three logic against its bench (scripts/eco3_mutants.sh).
 .PHONY: checks
 LEVEL ?= vlsu
 LEVEL_DB_vlsu := $(PNR_DIR)/12_final
@@ -221,6 +222,7 @@ checks:
 	$(call check,scan_shift,$(SCAN_FILES) $(PNR_RUN) scripts/scan_chains.tcl && $(SCAN_FILES) THREADS=$(THREADS) $(PIN) sh scripts/scan_shift.sh)
 	$(call check,reset_x,DESIGN_JSON=$(LEVEL_DESIGN_$(LEVEL)) RESET_X_OUT=$(CHECKS_DIR)/reset_x $(RESET_X_RUN) $(LEVEL_DB).v)
 	$(if $(filter vlsu_eco1 vlsu_eco2 vlsu_lp_eco3,$(LEVEL)),$(call check,grid_frozen,$(PIN) python3 scripts/check_grid_frozen.py signoff/$(LEVEL).toml))
+	$(if $(filter vlsu_lp_eco3,$(LEVEL)),$(call check,eco3_mutants,CORES=$(CORES) THREADS=$(THREADS) MUTANTS_OUT=$(CHECKS_DIR)/eco3_mutants sh scripts/eco3_mutants.sh))
 	$(if $(filter vlsu_900 vlsu_lp vlsu_lp_eco3,$(LEVEL)),$(call check,drop_in,$(PIN) python3 scripts/check_dropin.py $(PNR_DIR)/12_final.def $(LEVEL_DB).def))
 	@echo "checks: $$(( $$(date +%s) - $$(cat $(CHECKS_DIR)/start) )) s"
 	@test ! -f $(CHECKS_DIR)/failed || { echo "checks failed: $$(paste -sd ' ' $(CHECKS_DIR)/failed)"; exit 1; }

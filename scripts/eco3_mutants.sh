@@ -151,6 +151,6 @@ for name in original $names; do
 done
 killed=$(for name in $names; do cat "$out/$name/result" 2> /dev/null; done | grep -c '^KILLED')
 total=$(echo "$names" | wc -w)
-echo "eco3 mutants: $killed of $total killed with the bench in $bench, runs $runs, in $(( $(date +%s) - start )) s"
-[ $status -eq 0 ] || fail "a mutant survived, was not found or did not build, or the unmutated RTL failed a run"
-echo "eco3 mutants: pass"
+summary="$killed of $total killed with the bench in $bench, runs $runs, in $(( $(date +%s) - start )) s"
+[ $status -eq 0 ] || fail "$summary; a mutant survived, was not found or did not build, or the unmutated RTL failed a run"
+echo "eco3 mutants: pass, $summary"
