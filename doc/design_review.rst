@@ -436,3 +436,105 @@ port; the read data hold; reset, including an access in the cycle the
 internal reset rises and the gate's latch at power-up; scan shift and
 capture; hold at the gate; and the power arithmetic. The locked testbench
 passing on ``vlsu_lp`` covers the first two (run record 027).
+
+ECO three
+---------
+
+ECO three adds configuration bit 9, which turns off forwarding from the
+mirror, and changes the ordering rules, so its sections of the specification
+and the interface specification had a review of their own. The reviewer had
+no part in them and got the requirements and those sections. The hunt was
+for faults between the wait and the drain of the scalar store buffer, the
+bit's order against ops and packets in flight, bit 8, a reset in mid-traffic
+and the forwarding records. Five faults were shown, all in the documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 28 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - T1
+     - The interface gave the read's request as coming in cycle f + 3 "at
+       the earliest" after the last hitting entry is freed. A block that
+       sent it in cycle f + 40 with ``l2_req_ready`` high and the limit
+       free would meet that text, so no testbench could hold the block to
+       the wait's real length.
+     - Medium
+     - The interface gives f + 3 exactly while ``l2_req_ready`` is high and
+       the limit has room, and otherwise the first later cycle that they
+       allow.
+     - ``tb run config`` at ``vlsu_lp_eco3``: ``sd`` to 0x1008 and a store
+       at 0x1030 outside the load's extent, a packet setting bit 9, then
+       ``vle64.v`` of 0x1000 to 0x101F. The read must come exactly at f + 3
+       (run record 031: freed in cycle 7724, request in 7727); the check
+       failed on an RTL copy whose read left at f + 4. Every other read
+       under bit 9 is held to f + 3 at the earliest
+   * - T2
+     - The rule called a mirror store older than a vector op by its
+       ``vseq``, without saying how sequence numbers compare. A store that
+       stays in the mirror while 70 ops pass has a ``vseq`` more than half
+       the 7-bit space behind the next load's, so a distance compare calls
+       it younger, and with bit 9 at 1 the load would read the line from
+       the L2 before the store reached it.
+     - High
+     - The interface defines older by program order with no window of
+       sequence numbers: the entry is marked older once the line generator
+       reaches its ``vseq`` and keeps the mark until it is freed, as the
+       forwarding rule already did (design review R2).
+     - The bench of ``vlsu_lp_eco3`` checks every line read under bit 9
+       against the older stores still in the mirror, in every run. No
+       directed case yet holds a store in the mirror while more than 63 ops
+       pass with bit 9 at 1 (run record 031 lists it open)
+   * - T3
+     - The specification had a packet write the bit "once every older line
+       request has left and the L2 link is idle", and the interface had a
+       packet complete when the line generator reaches it. With
+       ``l2_req_ready`` low behind an older op's last line request, the
+       two documents gave different cycles for the packet's
+       ``vi_done_valid`` and for the first request compared under the new
+       value.
+     - Medium
+     - Both documents say that a packet completes, and writes the bit, once
+       the line generator reaches it and every line request of every older
+       op has been accepted by the L2 (``l2_req_valid`` and
+       ``l2_req_ready``). This is what the RTL does; no change to it.
+     - ``tb run config`` at ``vlsu_lp_eco3``: a packet that sets bit 9 and
+       one that clears it, each held while the L2 holds back the older
+       load's last line request, with a younger load behind. The check
+       that no packet completes before that request is accepted failed on
+       an RTL copy whose packets did not wait for the L2
+   * - T4
+     - The specification puts every register group with an enable behind a
+       clock gate. A metal change can add no gate, so the three registers
+       of bit 9 could meet neither that rule nor the rule that a change
+       uses only spare cells.
+     - Low
+     - The specification names the three registers as the block's only
+       registers with an enable and no gate, and says why. They hold their
+       value through a multiplexer of spare gates on a free-running leaf,
+       and the RTL is written the same way, so that both equivalence checks
+       compare like with like.
+     - Sign-off's equiv and rtl checks at ``vlsu_lp_eco3`` and
+       ``make equivalence-vlsu_lp_eco3`` (run record 031)
+   * - T5
+     - The interface's rules named the revisions that they hold for, and a
+       rule that named none could be read as holding in the four earlier
+       levels only. A testbench of ``vlsu_lp_eco3`` would then have no
+       rule for forwarding with bit 9 at 0.
+     - Low
+     - The interface says that a rule which names no revision holds in all
+       of them, and that ``vlsu_lp_eco3`` differs from ``vlsu_lp`` only in
+       when the line reads of loads go out while bit 9 is 1.
+     - The locked testbench at ``vlsu_lp_eco3`` (run record 031)
+
+The reviewer also worked through and found sound: that the wait cannot
+deadlock, because an entry is freed by the scalar store buffer's drain and no
+scalar store check waits on a vector op younger than the store; the wrap of
+sequence numbers; the access walk and the order of line requests behind a
+waiting read; the forwarding records taken before the bit changes; the
+request's timing after a free (f + 2 at the compare, f + 3 at the port); that
+bit 8 and bit 9 are independent; and the reset, after which the bit is 0.

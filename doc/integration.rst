@@ -335,3 +335,20 @@ Its workload power is 39.0 mW against the ECO revision's 104.2 mW, and its
 static drop 0.75% on VDD and 0.71% on VSS against 1.75% and 2.18% (run record
 027), which leaves the chip's grid more of the 3% limit at this block's
 place. Both rest on the typical-only bank view and are estimates.
+
+From release 1.4 the low-power revision carries 616 spare cells in 44 groups
+(see Spare cells in the specification). They change neither its pins nor its
+arcs, and each spare flop sits on a scan chain, so the chains are 937 and 938
+flops long instead of 935. The top needs nothing new for them.
+
+``vlsu_lp_eco3`` is the low-power revision with ECO three, made in metal only
+on those spares, and ``make views VIEW_LEVEL=vlsu_lp_eco3`` writes its views.
+Its cells, their places, its pins, outline, clock tree and the layers above
+M7 are those of ``vlsu_lp`` (sign-off's frozen check, run record 031), and so
+are its constraints. The core sets configuration bit 9 by packet to turn off
+forwarding from the mirror, for instance if a fault is found in it. A vector
+load line that hits an older scalar store then waits until the core frees
+that store's entry, so the core's store buffer must keep draining while
+vector loads wait on it, as it already must for vector store lines. With bit
+9 at 0, which is its value after reset, the revision behaves exactly as
+``vlsu_lp``.
