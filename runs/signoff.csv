@@ -64,3 +64,16 @@ vlsu_lp,setup_slack_ns,0.108935
 vlsu_lp,synth_cells,46646
 vlsu_lp,timed_endpoints,67214
 vlsu_lp,wire_length_um,549299
+vlsu_lp_eco3,bench_load_cycles_per_register,2
+vlsu_lp_eco3,cell_area_um2,9851.4
+vlsu_lp_eco3,core_area_um2,28585.4
+vlsu_lp_eco3,die_area_um2,30070.9
+vlsu_lp_eco3,excepted_endpoints,0
+vlsu_lp_eco3,exceptions,2
+vlsu_lp_eco3,hold_slack_ns,0.003027
+vlsu_lp_eco3,period_ns,1.25
+vlsu_lp_eco3,power_mw,39.1302
+vlsu_lp_eco3,setup_slack_ns,0.108863
+vlsu_lp_eco3,synth_cells,46634
+vlsu_lp_eco3,timed_endpoints,67220
+vlsu_lp_eco3,wire_length_um,549723
