@@ -13,10 +13,11 @@ at the slow corner, with 16 `fakeregfile_128x64` macros.
 <img src="doc/images/units.png" alt="Base, placed cells by unit" width="49%"> <img src="doc/images/units_lp.png" alt="Low-power revision, placed cells by unit" width="49%">
 
 The base revision's final layout of commit `2f49d0c` (left) and the low-power
-revision's of commit `713df8e` (right), drawn by `make image-units` and
+revision's of commit `9da3bfb` (right), drawn by `make image-units` and
 `make image-units-lp` with the cells coloured by unit: 16 banks in four
 columns on the south edge, the store channel, buffer control and load channel
-between them, L2 on the east, and ordering and control on the north.
+between them, L2 on the east, and ordering and control on the north. The
+low-power revision's spare cells are the short cyan rows.
 
 Two revisions are delivered. The base (`vlsu`, the frozen RTL with one fix)
 ships in the first stepping, and the ECO revision (`vlsu_eco2`, the base with
@@ -34,7 +35,17 @@ A low-power revision, `vlsu_lp`, has the ECO revision's function with a clock
 gate in front of each bank clock pin, so that a bank port gets clock edges
 only in the cycles in which it reads or writes. It is implemented afresh at
 1.25 ns in the base's outline, pins, bank places and power grid, as the grade
-is. On the workload it draws 39.0 mW, against the ECO revision's 104.2 mW.
+is. On the workload it draws 39.1 mW, against the ECO revision's 104.2 mW.
+From release 1.4 it carries 616 spare cells in 44 groups, so that a later fix
+costs only metal masks. Release 1.3's `vlsu_lp`, without them, builds from its
+commit.
+
+`vlsu_lp_eco3` is the low-power revision with ECO three, made in metal only on
+those spares. It adds configuration bit 9, which turns off forwarding from the
+mirror: while it is 1, a vector load line that hits an older scalar store
+waits until the store has left the mirror and then reads the line from the L2.
+No cell is added, moved or resized, and only wires and vias of M1 to M7
+change.
 
 **Status.** Release 1.3 adds the low-power revision. Its release run
 (record 029) was one `make signoff` of all five levels from a clean checkout
@@ -45,42 +56,51 @@ goal. It wrote `runs/signoff.csv` unchanged, and its five layouts equal
 those of release 1.2 and of the low-power revision's sign-off (record 027).
 The bank figures rest on a typical-only view and are estimates.
 
+Release 1.4 is under way. The low-power revision now carries its spare cells,
+and ECO three is made on them in metal only (`vlsu_lp_eco3`). Each of the two
+gave SIGNOFF PASS on its own sign-off run, with every project check passing
+(records 030 and 031), and at the same commit the base and the grade rebuilt
+to their release layouts. The release run of 1.4, one `make signoff` of all
+six levels from a clean checkout, has not been made yet, so 1.3 is the
+current release.
+
 ## Targets and results
 
 Figures of the three revisions are from the release run of 1.1 (record 020)
 and equal those of release 1.0 (record 017). Where they differ, the column
 gives base / ECO one / ECO revision. The grade's are from the release run of
-1.2 (record 022), and the low-power revision's from its sign-off run (record
-027). A run named in the last column serves every column unless the row says
-otherwise. The release run of 1.3 (record 029) signed off all five levels
-again on the same layouts, and every figure of this table that it measures
-came out the same.
+1.2 (record 022), and those of the low-power revision with its spare cells
+and of its ECO three from their sign-off runs of release 1.4 (records 030 and
+031). A run named in the last column serves every column unless the row says
+otherwise. The release run of 1.3 (record 029) signed off the first five
+levels again on the same layouts, and every figure of this table that it
+measures came out the same.
 
-| Target | Specification | Base / ECO one / ECO revision | 900 MHz grade | Low-power revision | Run |
+| Target | Specification | Base / ECO one / ECO revision | 900 MHz grade | Low-power revision, `vlsu_lp` / `vlsu_lp_eco3` | Run |
 |---|---|---|---|---|---|
-| Power | estimate, workload activity; the low-power revision at most 70 mW | 103.84 / 104.24 / 104.23 mW at TT, 95.0 mW of it in the banks | 113.5 mW at TT, at 900 MHz | 39.00 mW at TT, 30.7 mW of it in the banks | 020, 022, 027 |
-| Core clock at SS, 0.63 V, 100 C | 1.25 ns (grade 1.111 ns), setup slack >= 0 | +83.3 / +83.1 / +83.3 ps (func), extracted | +45.7 ps (func), extracted | +107.8 ps (func), extracted | 020, 022, 027 |
-| Scalar compare and reduction (C2) | at least 100 ps of slack for ECO one | +443.1 / +372.2 / +332.8 ps at SS | +286.8 ps at SS | +418.4 ps at SS on the flow's extraction (025) | 020, 022, 025 |
-| Hold, SS to FF | >= 0 | +1.3 / +1.2 / +1.4 ps (FF, func and shift) | +2.2 ps (FF, func and shift) | +3.0 ps (FF, func and shift) | 020, 022, 027 |
-| Scan shift | 100 MHz | setup and hold met at all three corners | setup and hold met at all three corners | setup and hold met at all three corners | 020, 022, 027 |
-| Uncertainty, OCV | 35 ps setup, 8 ps hold, 5% (10% on the banks) | in both modes' constraints; sign-off sdc check passes | the same, in the grade's constraints | the ECO revision's constraints; sign-off sdc check passes | 020, 022, 027 |
-| Port budgets | sc 810 ps, vi 560, rf 500, l2 625 (grade at the same shares: 722.2, 497.8, 444.5, 555.6) | from the mean clock arrival; port register skew 11.5 / 11.4 / 11.3 ps | from the mean clock arrival; port register skew 10.8 ps | the ECO revision's; port register skew 8.6 ps | 020, 022, 027 |
-| Pin edges | sc west, vi north, rf south, l2 east | all 2,085 signal pins on their edge | the base's 2,085 signal pins exactly (drop-in check, frozen check) | the base's 2,085 signal pins exactly (drop-in check, frozen check) | 020, 022 (floorplan check), 027 |
-| Outline | about 1.2:1, taller than wide, frozen | 158.652 x 189.540 um (30,070.9 um2) at every level; core aspect 1.200 | the base's die, banks and power grid (drop-in check) | the base's die, banks and power grid (drop-in check) | 020, 022 (floorplan check, goal), 027 |
-| Utilization | 46% at the floorplan, 46 +- 3 on the placed database | 46.0% at the floorplan (45.9% with the pool fix); 47.9% placed; final 50.0 / 50.9 / 51.2%, not judged, by class | 48.4% placed; final 50.6%, not judged, by class | 48.4% placed; final 50.2%, not judged, by class | 012 and 018 (floorplan), CI and 022 (placed), 020 and 022 (final), 027 |
-| Layers | signals on M1 to M7, power on M8 and M9 | no routed shape above M7 | no routed shape above M7; M8 and M9 the base's | no routed shape above M7; M8 and M9 the base's | 020, 022, 027 |
-| SLVT share | at most 32% of cells | 0.6% at every level | 1.2% | 1.0% | 020, 022 (SLVT check), 027 |
-| Clock tree | skew and insertion at every corner | skew 22.1 / 17.8 / 19.6 ps at SS / TT / FF in the base, insertion up to 283.2 ps, pin slew 29.8 ps at TT; the ECO levels within 1 ps | skew 35.8 / 26.9 / 23.2 ps at SS / TT / FF, insertion up to 293.4 ps, pin slew 28.2 ps at TT | skew 25.6 / 24.4 / 24.0 ps at SS / TT / FF, insertion up to 290.0 ps, pin slew 30.7 ps at TT; every bank pin within the register span | 020, 022 (clock report), 027 |
-| Scan | 16 chains, full scan | 926 to 927 flops in the base, 926 to 943 at the ECO levels, every chain shifted in simulation | 16 chains of 935 flops, every chain shifted in simulation | 16 chains of 935 flops, every chain shifted in simulation | 020, 022 (scan shift), 027 |
-| Reset | no control output unknown after reset | 9 outputs known, RTL and netlist, four-state, every level | 9 outputs known, RTL and netlist | 9 outputs known, RTL and netlist | 020, 022 (reset check), 027 |
-| ECO moves | at most 2% of instances | 0 moved and 0 removed at both ECO levels | not an ECO: implemented afresh | not an ECO: implemented afresh | 020, 022 (frozen check), 027 |
-| ECO equivalence | each ECO netlist equal to its changed RTL | the equivalence tool proves them equal; sign-off equiv and rtl pass | sign-off equiv and rtl pass against the ECO revision's RTL | the equivalence tool proves it equal to its own RTL (the ECO revision's with the gated bank clocks); sign-off equiv and rtl pass | 020, 022, `make equivalence-eco1`, `equivalence-eco2`, 027, `make equivalence-vlsu_lp` |
-| Static IR drop | within 3% per rail, 1.5 mW per bank | 1.75% VDD, 2.18% VSS at every level | 1.91% VDD, 2.38% VSS | 0.75% VDD, 0.71% VSS | 020, 022, 027 |
-| Slew, capacitance | Liberty and SDC limits | electrical check passes | electrical check passes | electrical check passes | 020, 022, 027 |
-| DRC, LVS | no marker | pass at every level | pass | pass | 020, 022, 027 |
-| Size | about 50,000 cells | 45,822 cells at synthesis, 56,144 placed (base) | 46,222 cells at synthesis, 57,036 placed | 46,646 cells at synthesis, 56,293 final | 020, 022, 027 |
-| Unit-stride load throughput | at most 2.0 cycles per register | 2.00 | 2.00 | 2.00 | 020, 022 (workload run), 027 |
-| Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 runs pass at every level; 100% lines and branches; 29 of 30 and 20 of 20 at every level | 12 runs pass; 100% lines and branches; 29 of 30 and 20 of 20 | 12 runs pass; 100% lines and branches; 29 of 30 and 20 of 20 | 020, 022, 027 |
+| Power | estimate, workload activity; the low-power revision at most 70 mW | 103.84 / 104.24 / 104.23 mW at TT, 95.0 mW of it in the banks | 113.5 mW at TT, at 900 MHz | 39.13 mW at TT at both, 30.7 mW of it in the banks | 020, 022, 030, 031 |
+| Core clock at SS, 0.63 V, 100 C | 1.25 ns (grade 1.111 ns), setup slack >= 0 | +83.3 / +83.1 / +83.3 ps (func), extracted | +45.7 ps (func), extracted | +108.9 ps (func) at both, extracted | 020, 022, 030, 031 |
+| Scalar compare and reduction (C2) | at least 100 ps of slack for ECO one | +443.1 / +372.2 / +332.8 ps at SS | +286.8 ps at SS | +421.9 ps at SS at both, routed, on the flow's extraction | 020, 022, 030, 031 |
+| Hold, SS to FF | >= 0 | +1.3 / +1.2 / +1.4 ps (FF, func and shift) | +2.2 ps (FF, func and shift) | +3.0 ps (FF, func and shift) at both | 020, 022, 030, 031 |
+| Scan shift | 100 MHz | setup and hold met at all three corners | setup and hold met at all three corners | setup and hold met at all three corners | 020, 022, 030, 031 |
+| Uncertainty, OCV | 35 ps setup, 8 ps hold, 5% (10% on the banks) | in both modes' constraints; sign-off sdc check passes | the same, in the grade's constraints | the ECO revision's constraints; sign-off sdc check passes | 020, 022, 030, 031 |
+| Port budgets | sc 810 ps, vi 560, rf 500, l2 625 (grade at the same shares: 722.2, 497.8, 444.5, 555.6) | from the mean clock arrival; port register skew 11.5 / 11.4 / 11.3 ps | from the mean clock arrival; port register skew 10.8 ps | the ECO revision's; port register skew 19.1 ps | 020, 022, 030, 031 |
+| Pin edges | sc west, vi north, rf south, l2 east | all 2,085 signal pins on their edge | the base's 2,085 signal pins exactly (drop-in check, frozen check) | the base's 2,085 signal pins exactly (drop-in check, frozen check) | 020, 022 (floorplan check), 030, 031 |
+| Outline | about 1.2:1, taller than wide, frozen | 158.652 x 189.540 um (30,070.9 um2) at every level; core aspect 1.200 | the base's die, banks and power grid (drop-in check) | the base's die, banks and power grid (drop-in check) | 020, 022 (floorplan check, goal), 030, 031 |
+| Utilization | 46% at the floorplan, 46 +- 3 on the placed database | 46.0% at the floorplan (45.9% with the pool fix); 47.9% placed; final 50.0 / 50.9 / 51.2%, not judged, by class | 48.4% placed; final 50.6%, not judged, by class | 48.6% placed with the spares (48.3% without); final 50.8%, not judged, by class, spare cells 0.2% | 012 and 018 (floorplan), CI and 022 (placed), 020 and 022 (final), 030 |
+| Layers | signals on M1 to M7, power on M8 and M9 | no routed shape above M7 | no routed shape above M7; M8 and M9 the base's | no routed shape above M7; M8 and M9 the base's; ECO three changed wires and vias of M1 to M7 only | 020, 022, 030, 031 |
+| SLVT share | at most 32% of cells | 0.6% at every level | 1.2% | 1.0% | 020, 022 (SLVT check), 030, 031 |
+| Clock tree | skew and insertion at every corner | skew 22.1 / 17.8 / 19.6 ps at SS / TT / FF in the base, insertion up to 283.2 ps, pin slew 29.8 ps at TT; the ECO levels within 1 ps | skew 35.8 / 26.9 / 23.2 ps at SS / TT / FF, insertion up to 293.4 ps, pin slew 28.2 ps at TT | skew 26.2 / 26.9 / 27.0 ps at SS / TT / FF, insertion up to 292.3 ps, pin slew 30.0 ps at TT; every bank pin within the register span | 020, 022 (clock report), 030, 031 |
+| Scan | 16 chains, full scan | 926 to 927 flops in the base, 926 to 943 at the ECO levels, every chain shifted in simulation | 16 chains of 935 flops, every chain shifted in simulation | 16 chains of 937 to 938 flops with the spare flops, every chain shifted in simulation | 020, 022 (scan shift), 030, 031 |
+| Reset | no control output unknown after reset | 9 outputs known, RTL and netlist, four-state, every level | 9 outputs known, RTL and netlist | 9 outputs known, RTL and netlist | 020, 022 (reset check), 030, 031 |
+| ECO moves | at most 2% of instances | 0 moved and 0 removed at both ECO levels | not an ECO: implemented afresh | `vlsu_lp` implemented afresh; ECO three in metal only, 0 cells added, removed, resized or moved | 020, 022 (frozen check), 030, 031 |
+| ECO equivalence | each ECO netlist equal to its changed RTL | the equivalence tool proves them equal; sign-off equiv and rtl pass | sign-off equiv and rtl pass against the ECO revision's RTL | the equivalence tool proves each equal to its own RTL; sign-off equiv and rtl pass | 020, 022, `make equivalence-eco1`, `equivalence-eco2`, 030, 031, `make equivalence-vlsu_lp`, `equivalence-vlsu_lp_eco3` |
+| Static IR drop | within 3% per rail, 1.5 mW per bank | 1.75% VDD, 2.18% VSS at every level | 1.91% VDD, 2.38% VSS | 0.72% VDD, 0.75% VSS | 020, 022, 030, 031 |
+| Slew, capacitance | Liberty and SDC limits | electrical check passes | electrical check passes | electrical check passes | 020, 022, 030, 031 |
+| DRC, LVS | no marker | pass at every level | pass | pass | 020, 022, 030, 031 |
+| Size | about 50,000 cells | 45,822 cells at synthesis, 56,144 placed (base) | 46,222 cells at synthesis, 57,036 placed | 46,646 / 46,634 cells at synthesis, 57,637 placed, 616 of them spares | 020, 022, 030, 031 |
+| Unit-stride load throughput | at most 2.0 cycles per register | 2.00 | 2.00 | 2.00 | 020, 022 (workload run), 030, 031 |
+| Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 runs pass at every level; 100% lines and branches; 29 of 30 and 20 of 20 at every level | 12 runs pass; 100% lines and branches; 29 of 30 and 20 of 20 | 12 runs pass; 100% lines and branches; 29 of 30 and 20 of 20; at `vlsu_lp_eco3` its own bit 9 cases and 30 of 30 mutants of the ECO three logic | 020, 022, 030, 031 |
 
 The workload run is not loads alone: four unit-stride load streams (514
 cycles) are followed by mixed random traffic of loads, stores, scalar
@@ -99,25 +119,28 @@ bank path, the power and the drop are estimates.
 The test command is `make ci`, which `.ci/run` calls on a clean checkout. It
 runs in four lanes on cores of their own. The first runs the sign-off
 command's function checks on the base (lock, design, bench, mutants and
-coverage), which take longest. Beside it, the lanes of ECO one, the ECO
-revision and the low-power revision run lock, design and bench on that
-level's patched RTL, and the last of them also the grade's lock and design
-checks, since the grade's RTL is the ECO revision's. On the cores that those
-benches free, CI then runs the flow through detailed placement with the
-floorplan and scan check (which holds the placed design to 46 +- 3%
-utilization), the equivalence of the placed netlist with the RTL and the
-early sign-off on the placed DEF, and the early sign-off on each other
-level's synthesized netlist. It leaves out the mutants and coverage of the
-other levels, and the grade's bench, which the release runs cover. Run
-record 028 has its time.
+coverage), which take longest. Beside it, the lanes of ECO one and the ECO
+revision run lock, design and bench on that level's patched RTL, and the
+fourth lane does so for `vlsu_lp_eco3`, with only the lock and design checks
+of the low-power revision and the grade. The low-power revision's RTL is all
+in `vlsu_lp_eco3`'s, and the grade's is the ECO revision's, so their benches
+run in the release runs only. On the cores that those benches free, CI then
+runs the flow through detailed placement with the floorplan and scan check
+(which holds the placed design to 46 +- 3% utilization), the equivalence of
+the placed netlist with the RTL and the early sign-off on the placed DEF, and
+the early sign-off on each other level's synthesized netlist. It leaves out
+the mutants and coverage of the other levels, and the benches of the grade and
+the low-power revision, which the release runs cover. Run record 032 has
+its time.
 
 `make signoff` builds every level from a clean checkout to the GDS, ECOs
 included, runs the project's checks on each (`make checks LEVEL=...`:
 floorplan, outline and chains with the final fill by class, SLVT share,
 clock report at SS, TT and FF, scan shift through every chain, the
 four-state reset check, at the ECO levels the supply wiring against the
-level below, and for the grade and the low-power revision their die, pins,
-banks and grid against the base's) and the
+level below, for the grade and the low-power revisions their die, pins,
+banks and grid against the base's, and at `vlsu_lp_eco3` the mutants of the
+ECO three logic against its bench) and the
 sign-off command on each, then the share of instances each ECO moved, and
 ends with one verdict line per level. `SIGNOFF_FLAGS=--record` renews
 `runs/signoff.csv`. The ECO levels are `make eco1` and `make eco2`: the RTL
@@ -129,13 +152,20 @@ revision's RTL synthesized at 1.111 ns (`constraints/vlsu_900_func.sdc`) and
 taken through the base's stage scripts in `build/vlsu_900`, with the base's
 pins. The low-power revision is `make vlsu_lp`: the ECO revision's RTL with
 `eco/lp.patch` applied, taken through the same stage scripts in
-`build/vlsu_lp`, with a last repair on OpenROAD's extraction.
+`build/vlsu_lp`, with a last repair on OpenROAD's extraction, and spare
+cells placed after global placement (`flow/spares.tcl`). ECO three is
+`make vlsu_lp_eco3`: `eco/eco3.patch` on a copy of the low-power revision's
+RTL and `eco/eco3_bench.patch` on a copy of the bench, and one stage
+(`flow/eco3.tcl`) that wires the change into spare cells of `vlsu_lp`'s
+routed database and routes it. `make spares LEVEL=vlsu_lp_eco3` lists the
+spares by kind and region, used and left, and `make equivalence-vlsu_lp_eco3`
+proves the final netlist equal to the patched RTL.
 `make path-classes CLASS_LEVEL=vlsu_900 CLASS_STAGE=6_detail_place` (or
-`vlsu_lp`) reports the worst paths by class, the bank gate enables among
+`vlsu_lp`, or `CLASS_LEVEL=vlsu_lp_eco3 CLASS_STAGE=final`) reports the worst paths by class, the bank gate enables among
 them, `make hold-buffers LEVEL=...` counts the hold buffers by the ends they
 serve, and `sh scripts/bank_use.sh build/vlsu_lp/design.json` tables how
 often each bank port is enabled in the workload run. `make views VIEW_LEVEL=vlsu` (or
-`vlsu_eco2`, `vlsu_900`, `vlsu_lp`) writes a revision's hand-off views (GDS, LEF, Liberty at SS, TT
+`vlsu_eco2`, `vlsu_900`, `vlsu_lp`, `vlsu_lp_eco3`) writes a revision's hand-off views (GDS, LEF, Liberty at SS, TT
 and FF, netlist, SPEF at each corner, SDC of each mode) into `build/views/`,
 as the integration notes describe. Other targets: `make synth`, `make place`,
 `make model` (the protocol models, outside CI), `make image-units`, and the
@@ -162,7 +192,8 @@ layout stages.
   release 1.2, 023 the grade's views, 024 CI, 025 the low-power revision's
   trial, 026 its first sign-off with the cause of the hold gap and the bank
   use, 027 its sign-off, 028 CI, 029 release 1.3, all five levels in one
-  run
+  run, 030 the low-power revision with spare cells, 031 ECO three in metal
+  only, 032 CI
 
 ## Releases
 
