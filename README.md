@@ -114,6 +114,27 @@ The banks have a typical-only timing view, and sign-off counts each at its
 view's clock-pin power plus the 1.5 mW of the limits, so every figure on a
 bank path, the power and the drop are estimates.
 
+## Open items
+
+- The release run of 1.4, one `make signoff` of all six levels from a clean
+  checkout with `SIGNOFF_FLAGS=--record`, has not been made.
+- Bank enables whose data is unused are not fixed in the low-power revision:
+  store line reads of words with no mask byte (2,481 of 3,680 reads, about
+  0.7 mW) and load fills of words that no register read takes (2,923 of
+  5,816 writes). The specification gives the cost of each fix. The first
+  filled the east load column's M6 to 91% and did not route.
+- The east load column's M6 tracks are 81 to 82% used at every level.
+- CI took 23.3 minutes in its last timed run (record 032), over the 20 that
+  it aims at, on a machine that ran its unchanged base lane 20% slower.
+- ECO three's bench has no directed case in which a store stays in the
+  mirror while more than 63 ops pass with bit 9 at 1 (design review T2), and
+  the exact f + 3 wait is checked on one directed case.
+- One mutant of sign-off's set survives at every level, bit 1 of the store
+  line buffer's partial pool count, which the write's wait keeps at or below
+  16 (record 029).
+- The DRC deck runs on the windows that it draws (61 of 304 in record 029),
+  and the bank figures rest on the typical-only view and are estimates.
+
 ## Running it
 
 The test command is `make ci`, which `.ci/run` calls on a clean checkout. It
