@@ -754,7 +754,7 @@ joins, so every group has a buffer and a delay cell.
 
 The revision has 56,309 cells without fill and taps (run record 029), so 1%
 is 563 cells. We place 44 groups of 14, or 616 cells and 68.0 um2, which
-takes the placed utilization from 48.3% to 48.6%. A change is most likely in
+takes the placed utilization from 48.3% to 48.6% (run record 030). A change is most likely in
 the control and ordering band (ordering, mirror, line generator, extent,
 command queue), which gets 33 groups in 11 columns of three, 14.4 um apart
 across the die and about 17.5 um apart up the band. The spaces between the bank
@@ -1472,7 +1472,9 @@ The mirror starts a merge only while ``forwarding_off`` is 0. A read that
 hits while the bit is 1 then never merges, so it waits for no hit, as a line
 write waits for no overlap, and takes no record. The change is three flops
 and a few gates, and the spare cells near the line generator and the mirror
-hold them.
+hold them: 3 flops, 8 inverters, 4 ``AOI22``, a ``NAND2`` and an ``OAI21``
+from five groups of the control band, wired by 30 rerouted nets on M1 to M7
+(run record 031).
 
 Related documents
 -----------------
