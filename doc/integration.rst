@@ -347,9 +347,9 @@ Its cells, their places, its pins, outline, clock tree and the layers above
 M7 are those of ``vlsu_lp`` (sign-off's frozen check, run record 031), and so
 are its constraints. Built from the two final layouts of run records 030 and
 031, its LEF is the same file as ``vlsu_lp``'s, and its SPEF files have 14
-more nets, those of the change. Its Liberty arcs differ from ``vlsu_lp``'s by
-fractions of a picosecond, and the top should still take this revision's own
-models. The core sets configuration bit 9 by packet to turn off
+more nets, those of the change. Its Liberty files differ from ``vlsu_lp``'s
+in some tables' load indices and in arc values, so the top takes this
+revision's own models. The core sets configuration bit 9 by packet to turn off
 forwarding from the mirror, for instance if a fault is found in it. A vector
 load line that hits an older scalar store then waits until the core frees
 that store's entry, so the core's store buffer must keep draining while
