@@ -97,9 +97,10 @@ build/vlsu_lp_eco3/pnr/final.def`` compares the two final DEFs' routing:
 The 30 nets are the 14 new ones of the change (``eco3_*``), the tie nets of
 the five groups whose cells left them, the scan nets of the three flops,
 whose outputs now also drive the change's gates, and eight nets of the
-existing logic that now feed a spare or are fed by one (for example
-``u_extent.op_cmd[80]``, bit 9 of the command, which now also reaches
-``spare16_aoi22`` and ``spare19_aoi22``). Sign-off's frozen check also reads 30 nets rerouted.
+existing logic that now feed a spare or are fed by one (for example the
+output of ``u_extent.op_cmd[80]``, which now also feeds ``spare16_aoi22``
+and ``spare19_aoi22``). Sign-off's frozen check also reads 30 nets
+rerouted.
 
 Frozen check
 ------------
