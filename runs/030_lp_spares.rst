@@ -7,8 +7,11 @@ under Floorplan in the specification for the count and the mix). We built the
 base and the revision at commit ``9da3bfb`` (``make gds`` and ``make vlsu_lp``,
 8 threads on cores 0 to 7), then ran ``sh scripts/signoff_level.sh vlsu_lp``
 with ``SIGNOFF_FLAGS=--record`` at 7 threads. The same commit's base and grade
-rebuilt to their release DEFs (``df93ed0f09bd`` and ``c86e79079ebc``), and a
-clean clone of release 1.3 (``15f56a5``) rebuilt ``vlsu_lp`` to its release
+rebuilt to their release DEFs (``df93ed0f09bd`` and ``c86e79079ebc``), and so
+did ECO one and the ECO revision (``ce81389814fe`` and ``62b8f4752224``),
+built later in the same folder at ``f6abd68``, whose flow inputs are those of
+``9da3bfb``. So nothing moved at the released levels. A clean clone of
+release 1.3 (``15f56a5``) rebuilt ``vlsu_lp`` to its release
 DEF (``4920e40850f8``), which served as the layout before the spares.
 
 .. code-block:: text
@@ -126,6 +129,11 @@ the earliest register, and keeps the old choice where none does
 register mean at FF, inside the span of -9.3 to +17.7 ps, and -0.9 to +13.8
 ps at SS. The base and the grade, which have no gated bank pins, rebuilt byte
 for byte.
+
+The stamps hash each stage's command line, which names the cores, so a make
+of the unit picture on cores 8 to 11 at 4 threads rebuilt every stage of the
+revision. Its final DEF came out byte-equal (``f88237f06e3f``), and the
+sign-off above stands on it.
 
 Not run here: ``make signoff`` over all six levels, which the release run of
 1.4 is to be. The bank figures rest on the typical-only view and are
