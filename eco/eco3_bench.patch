@@ -255,16 +255,18 @@ diff -u a/tb/vlsu_tb.sv b/tb/vlsu_tb.sv
    // A vector line write must wait while an older store in the mirror
    // overlaps its bytes; a store freed at this same edge still counts
    task automatic check_mirror_order(vector_op op);
-@@ -2731,6 +2811,8 @@
+@@ -2731,6 +2811,10 @@
        l2_outstanding_peak = peak;
  
      test_store_waits();
-+    if (REVISION >= 3)
++    if (REVISION >= 3) begin
 +      test_forwarding_off();
++      test_forwarding_off_wrap();
++    end
    endtask
  
    // Bit 8 of a packet and the scalar stores after it: the cases of the
-@@ -2864,6 +2946,286 @@
+@@ -2864,6 +2948,364 @@
      settle("bit 8 cleared by a reset");
    endtask
  
@@ -402,6 +404,84 @@ diff -u a/tb/vlsu_tb.sv b/tb/vlsu_tb.sv
 +        fail($sformatf("%s behind %s did not forward from %s, freed in cycle %0d", second.describe(),
 +                       packet.describe(), entry.describe(), entry.free_cycle));
 +    end
++  endtask
++
++  // A store that stays in the mirror while 70 ops and 7 packets pass, so that the load under
++  // bit 9 behind them is more than half the 7-bit space ahead of the store's vseq. The store
++  // must still count as older: the read waits for its free, comes at f + 3 and returns the
++  // stored doubleword. Seen to fail with the mirror's older flag dropped once the line
++  // generator is 64 or more numbers past the entry's vseq.
++  task automatic test_forwarding_off_wrap();
++    vector_op load;
++    scalar_access store;
++    bit [39:0] area;
++    int waited;
++    int held_from;
++    area = 40'h00_006e_0000;
++    probe_percent = 0;
++    l2_latency_min = 16;
++    l2_latency_max = 16;
++    l2_oldest_first = 1;
++    l2_req_ready_percent = 100;
++
++    // Start the store's vseq high enough that the numbers behind it wrap past 127
++    void'(push_config(0));
++    while (model.next_seq < 7'd50)
++      void'(push_op(KIND_LOAD, 0, area + 40'h4000 + 40'(model.next_seq) * 40'h40, 0, 8, 0, 3, 0, 0));
++
++    // sd to word 3 of the line, one-line ops and packets elsewhere, then packet (1) and
++    // vle64.v of the store's line
++    store = push_scalar(1, area + 40'h18, 8, random_data());
++    store.drain_delay = 1000000;
++    for (int k = 0; k < 77; k++) begin
++      if (k % 11 == 10)
++        void'(push_config(k % 22 == 10 ? 32'h200 : 32'h0));
++      else
++        void'(push_op(k % 2 ? KIND_STORE : KIND_LOAD, 0, area + 40'h1000 + 40'(k) * 40'h40, 0, 8, 0, 3, 0,
++                      (k % 4) * 8));
++    end
++    void'(push_config(32'h200));
++    load = push_op(KIND_LOAD, 0, area, 0, 8, 0, 3, 0, 16);
++    if (7'(load.seq - store.vseq) < 7'd64 || load.seq >= store.vseq)
++      fail($sformatf("%s is not more than 63 numbers past the vseq of %s across the wrap", load.describe(),
++                     store.describe()));
++
++    // Hold the store until the load's read has waited at the mirror for a while, then drain
++    // and free it. The port takes the load long before the line generator reaches it, so the
++    // wait starts once every older line request has been accepted.
++    waited = 0;
++    forever begin
++      bit reached;
++      reached = 0;
++      if (request_expect.size() > 0)
++        if (request_expect[0].op == load)
++          reached = 1;
++      if (reached)
++        break;
++      @(sampled);
++      waited = waited + 1;
++      if (waited > 3000)
++        fail($sformatf("the line generator did not reach %s", load.describe()));
++    end
++    held_from = cycle;
++    wait_cycles(20);
++    if (store.alloc_cycle < 0 || !in_mirror(store) || load.requests_accepted != 0)
++      fail($sformatf("%s was not held by %s in the mirror", load.describe(), store.describe()));
++    foreach (alloc_order[k])
++      if (store_buffer[alloc_order[k]].access == store)
++        store_buffer[alloc_order[k]].drain_at = cycle;
++    settle("bit 9 with an older store held past 77 sequence numbers");
++
++    if (load.reads_held != 1 || load.least_wait != 3)
++      fail($sformatf("%s made %0d line reads after %s left the mirror in cycle %0d, the first in cycle f + %0d (f + 3 with the L2 ready and the limit open)",
++                     load.describe(), load.reads_held, store.describe(), store.free_cycle, load.least_wait));
++    for (int b = 0; b < 8; b++)
++      if (rf_regs.bytes[16 * 64 + 24 + b] != store.value[8*b +: 8])
++        fail($sformatf("%s returned 0x%02h in byte %0d of element 3, %s wrote 0x%02h", load.describe(),
++                       rf_regs.bytes[16 * 64 + 24 + b], b, store.describe(), store.value[8*b +: 8]));
++    $display("bit 9 across the wrap: %s held by %s from cycle %0d, freed in cycle %0d, l2_req_valid in cycle %0d (f + %0d)",
++             load.describe(), store.describe(), held_from, store.free_cycle,
++             store.free_cycle + load.least_wait, load.least_wait);
 +  endtask
 +
 +  // Resets in mid-traffic with bit 9 set and a load held at the mirror. The reset clears the
@@ -551,7 +631,7 @@ diff -u a/tb/vlsu_tb.sv b/tb/vlsu_tb.sv
    // Reset in mid-traffic, then an access on every port as soon as it is ready
    task automatic test_reset();
      int low_cycles [3];
-@@ -2997,6 +3359,8 @@
+@@ -2997,6 +3439,8 @@
        random_traffic(25, 60, 5, 32);
        settle($sformatf("timed reset %0d", round));
      end
@@ -560,7 +640,7 @@ diff -u a/tb/vlsu_tb.sv b/tb/vlsu_tb.sv
    endtask
  
    // Cases of the design review
-@@ -3684,6 +4048,11 @@
+@@ -3684,6 +4128,11 @@
        default: fail($sformatf("unknown test '%s'", test_name));
      endcase
      settle("end of run");
