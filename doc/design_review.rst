@@ -485,10 +485,14 @@ and the forwarding records. Five faults were shown, all in the documents.
        sequence numbers: the entry is marked older once the line generator
        reaches its ``vseq`` and keeps the mark until it is freed, as the
        forwarding rule already did (design review R2).
-     - The bench of ``vlsu_lp_eco3`` checks every line read under bit 9
-       against the older stores still in the mirror, in every run. No
-       directed case yet holds a store in the mirror while more than 63 ops
-       pass with bit 9 at 1 (run record 031 lists it open)
+     - ``tb run config`` at ``vlsu_lp_eco3``: ``sd`` with ``vseq`` 50 held
+       in the mirror while 70 ops and 7 packets pass and the numbers wrap,
+       then a packet setting bit 9 and ``vle64.v`` 0 of the store's line,
+       78 numbers past it. The read may not leave before the free and comes
+       at f + 3 (run record 031). The check failed on an RTL copy whose
+       mirror counted an entry as older only within 64 numbers. The bench
+       checks every other line read under bit 9 against the older stores in
+       the mirror, in every run
    * - T3
      - The specification had a packet write the bit "once every older line
        request has left and the L2 link is idle", and the interface had a

@@ -201,6 +201,17 @@ such store is freed. Its directed cases, in the config and reset runs, are:
   again.
 * an access on ``vi_cmd``, ``l2_rsp``, ``sc_sb_alloc`` and ``sc_chk`` in the
   first cycle that each is ready after that reset.
+* a store older by more than half the sequence space (design review T2),
+  added after the sign-off above (``bfee619``). ``sd`` to 0x6E0018 with
+  ``vseq`` 50 stays in the mirror while 70 ops and 7 packets pass and the
+  numbers wrap, then a packet sets bit 9 and ``vle64.v`` 0 reads the store's
+  line, 78 numbers past it. No read of the line is accepted while the store
+  is in the mirror, and after the free in cycle 10087 the read comes in
+  cycle 10090. On an RTL copy whose mirror counted an entry older only within
+  64 numbers, the check failed at cycle 10069 with the read under bit 9
+  while the older store was in the mirror. The bench with this case passed
+  ``signoff run --only lock,design,bench`` on main after the merge (all 12
+  runs), and the 30 mutants of the ECO three logic were again all killed.
 
 Each check failed once on a broken RTL copy or a broken stimulus. The
 mutants of the ECO three logic (30, over the enables, data, select, reset and
@@ -213,11 +224,13 @@ judges data, order and limits, not when a read leaves, and forwarding off
 returns the same data because a store is in the L2 before its entry is freed.
 So it cannot tell the bit's effect, and it kills none of the 30 mutants.
 
-Still open here: the exact f + 3 check covers the one directed case, and
-random traffic is held only to "not before f + 3". No directed case holds a
-store in the mirror while more than 63 ops pass with bit 9 at 1 (design
-review T2). ``sc_sb_free`` gets no access in the first cycle after the reset,
-since the store buffer is empty then.
+Still open here: the exact f + 3 check covers two directed cases, and
+random traffic is held only to "not before f + 3". The wrap case tests one
+distance (78), so a compare with a wider window, say 96, would pass it. In
+that case the test frees the store by setting its drain cycle, not through
+the drain delay. ``sc_sb_free`` gets no access in the first cycle after the
+reset, since the store buffer is empty then. Sign-off's coverage, mutants
+and power ran with the bench of ``6a69218``, before the wrap case.
 
 Not run here: ``make signoff`` over all six levels, which the release run of
 1.4 is to be. The bank figures rest on the typical-only view and are

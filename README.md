@@ -126,9 +126,9 @@ bank path, the power and the drop are estimates.
 - The east load column's M6 tracks are 81 to 82% used at every level.
 - CI took 23.3 minutes in its last timed run (record 032), over the 20 that
   it aims at, on a machine that ran its unchanged base lane 20% slower.
-- ECO three's bench has no directed case in which a store stays in the
-  mirror while more than 63 ops pass with bit 9 at 1 (design review T2), and
-  the exact f + 3 wait is checked on one directed case.
+- ECO three's bench checks the exact f + 3 wait on two directed cases only,
+  and its case of a store kept in the mirror across the sequence wrap
+  (design review T2) tests one distance.
 - One mutant of sign-off's set survives at every level, bit 1 of the store
   line buffer's partial pool count, which the write's wait keeps at or below
   16 (record 029).
