@@ -59,6 +59,12 @@ and the lane has one more early sign-off. Each early sign-off took just under
 off the afresh lane, but CI would still last as long as the function lane,
 so the lanes were left as they are.
 
+A second run, in a clean clone of ``1ff4e81`` (the same CI with the bench's
+wrap case of design review T2), passed in 1,315 s (21.9 minutes). Its lanes
+ended after 16.4 (eco1), 16.8 (eco2), 21.9 (function) and 21.9 minutes
+(afresh), so the function lane and the afresh lane now end together, both
+over the aim.
+
 What CI leaves out, as before: the mutants and coverage of the other levels,
 every layout stage after detailed placement, the flow of the other levels,
 which get the early sign-off on their synthesized netlists, and now the

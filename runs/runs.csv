@@ -31,3 +31,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 030,2026-12-21,9da3bfb,sign-off,0.0,0.0,3.0,0,0,9851.4,"low-power revision with 44 groups of spare cells (616 cells, 68.0 um2) and the tree stage's RVT leaf for gated bank pins at FF, with --record: SIGNOFF PASS vlsu_lp (29), every project check passes; placed utilization 48.6% (48.3% before); setup +108.9 ps, hold +3.0 ps at FF; 39.13 mW (39.00 before); drop 0.72% and 0.75%; 4816 hold buffers (4293 before); routed C2 +421.9 ps (+418.4 before); base and grade rebuilt to their release DEFs"
 031,2026-12-21,9da3bfb,sign-off,0.0,0.0,3.0,0,0,9851.4,"ECO three in metal only on vlsu_lp's spares (vlsu_lp_eco3), first sign-off with --record: SIGNOFF PASS vlsu_lp_eco3 (29), every project check passes; 17 spares used (3 SDFH, 8 INV, 4 AOI22, 1 NAND2, 1 OAI21), 555 left; 30 nets rerouted on M1 to M7; frozen: 0 cells added, removed, resized or moved, 0 changes on every keep item; setup +108.9 ps, hold +3.0 ps; 39.13 mW; 30 of 30 ECO mutants killed"
 032,2026-12-21,1d95797,CI,,,,,,,"make ci alone on a clean clone with an empty HOME: passed in 1398 s (23.3 min), over the 20-minute aim; the fourth lane now runs vlsu_lp_eco3's bench (787 s) and ends at 23.3 min; the unchanged function lane took 23.1 min against 19.4 in record 028, so the machine ran about 20% slower"
+033,2026-12-21,1ff4e81,CI,,,,,,,"make ci alone on a clean clone with an empty HOME, after the T2 bench case: passed in 1315 s (21.9 min), over the 20-minute aim; function and afresh lanes both end at 21.9 min (record 032)"

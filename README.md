@@ -124,8 +124,9 @@ bank path, the power and the drop are estimates.
   5,816 writes). The specification gives the cost of each fix. The first
   filled the east load column's M6 to 91% and did not route.
 - The east load column's M6 tracks are 81 to 82% used at every level.
-- CI took 23.3 minutes in its last timed run (record 032), over the 20 that
-  it aims at, on a machine that ran its unchanged base lane 20% slower.
+- CI took 23.3 and 21.9 minutes in its two timed runs (record 032), over
+  the 20 that it aims at. Its unchanged base lane ran about 20% slower than
+  in record 028, and the lane of `vlsu_lp_eco3` now ends with it.
 - ECO three's bench checks the exact f + 3 wait on two directed cases only,
   and its case of a store kept in the mirror across the sequence wrap
   (design review T2) tests one distance.
