@@ -34,9 +34,10 @@ block does not check them.
   one ahead of the block's range table and stall on every try, and the core
   deadlocks once a vector store waits for its verdict. The base needs this
   rule as much as the ECO revision.
-* The core sends every older scalar store to the mirror before it dispatches
-  a younger vector op or packet, and dispatches a vector store only after
-  every older scalar access has had a verdict that is not a stall.
+* The core sends every older scalar store to the mirror before, or in the
+  same cycle as, it dispatches a younger vector op or packet, and dispatches
+  a vector store only after every older scalar access has had a verdict that
+  is not a stall, at the earliest in the cycle of the last such verdict.
 * The scalar store buffer frees an entry only once its store is visible to
   any later L2 read, and frees entries that write a common byte in the order
   it allocated them.
@@ -47,11 +48,15 @@ block does not check them.
   under v0 itself, and the register file clears ``rf_rsp_be`` for the bytes
   of masked-off store elements.
 * The L2 link answers every request, a write with an acknowledgement. It
-  performs requests to one line in the order it received them, and it raises
-  ``l2_idle`` when it owes this port no response.
+  performs requests to one line in the order it received them. It
+  acknowledges a write only once every later access of the core, scalar ones
+  included, sees it, and it raises ``l2_idle`` when it owes this port no
+  response, never while it owes one. A late rise only delays the block after
+  a reset.
 * ``rst_n`` is shared with the scalar pipe, its store buffer and the vector
-  unit, which drop whatever they had outstanding with the block. The L2 does
-  not take this reset.
+  unit, with its register file, which drop whatever they had outstanding
+  with the block, so no ``rf_rsp_valid`` answers a request from before the
+  reset. The L2 does not take this reset.
 
 Configuration bit 8
 -------------------
@@ -243,7 +248,9 @@ input bits that the block does not read. These are ``sc_chk_addr[5:0]``,
 ``sc_chk_size`` and ``sc_sb_alloc_addr[2:0]`` in the base. The ECO revision
 reads ``sc_chk_addr[5:4]``, so it has arcs on those two bits as well. No
 model is written for scan shift. Shift is timed flat, with the netlist, the
-SPEF and the shift constraints.
+SPEF and the shift constraints. With the kit's clock gate cell, a case
+analysis of 1 on ``scan_en`` stops the clock at every gate, so hold the
+flops' SE pins at 1 instead, as the flow's shift repair does.
 
 The kit has one set of extraction rules, which the flow and sign-off use at
 every corner, so the three SPEF files hold the same extraction (61,363 nets,

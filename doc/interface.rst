@@ -247,7 +247,7 @@ An op accesses elements ``vstart`` to ``vl - 1`` and fields 0 to ``nf``. Let
 * ``base + i * stride + f * size`` for a strided op,
 
 with the address taken modulo 2^40. Vector issue sends only addresses aligned
-to ``size``, and segment ops whose fields do not overlap.
+to ``size``.
 
 In the register file, field f uses a register group that starts at register
 ``vreg + f * EMUL``, where EMUL is ``1 << vi_cmd_emul``, the op's effective
@@ -273,7 +273,8 @@ Configuration packets
 ---------------------
 
 A packet (``vi_cmd_kind`` 2) carries a 32-bit payload in ``vi_cmd_base[31:0]``
-and its own sequence number. It touches no memory and completes with
+and its own sequence number. Its other command fields, and
+``vi_cmd_base[39:32]``, are ignored. It touches no memory and completes with
 ``vi_done``. Every packet writes every field.
 
 .. list-table::
@@ -327,7 +328,8 @@ Command port
 
 A command is taken at every edge where ``vi_cmd_valid`` and ``vi_cmd_ready``
 are both high. ``vi_cmd_ready`` is driven from a register and never depends on
-``vi_cmd_valid`` in the same cycle. The queue holds four commands.
+``vi_cmd_valid`` in the same cycle. The queue holds four commands, and the
+extent stage one more.
 
 Vector issue gives sequence numbers in program order, one after the other,
 each one more than the last modulo 128, to ops and packets alike. It never
@@ -373,8 +375,8 @@ Store data is read by ``rf_rd`` requests in program order. A request names
 a half that holds active elements of the op. A unit-stride store without
 segments reads each such half once in order, and any other store reads a
 half once for each element field that it takes from it, in element order
-and then field order. ``rf_rd_vreg`` and ``rf_rd_half`` hold while
-``rf_rd_valid`` is high and ``rf_rd_ready`` is low.
+and then field order. ``rf_rd_valid``, ``rf_rd_vreg`` and ``rf_rd_half``
+hold while ``rf_rd_valid`` is high and ``rf_rd_ready`` is low.
 
 Register reads and writes of different ops take effect in program order. A
 store's first ``rf_rd`` request leaves only after every older load's last
@@ -401,11 +403,18 @@ line in the order it accepted them.
 Line requests leave in program order of their ops, and within an op in
 element order, so a younger op always sees an older op's writes. A
 unit-stride op requests each line from its first to its last active byte
-once, in address order. Any other op requests a line at every element field
+once, in element order, so an op that runs past 2^40 - 1 requests line
+2^34 - 1 before line 0. Any other op requests a line at every element field
 whose line differs from that of the field before it, in element order and
 then field order, so a line that the op leaves and comes back to is
-requested again. The number
-of requests accepted and not yet answered never exceeds the L2 request limit.
+requested again. For a store, each such write enables only the marked bytes
+of the fields of its own visit to the line.
+
+A request leaves only while fewer requests than the L2 request limit are
+accepted and not yet answered, so their number never exceeds the limit. A
+response taken at the edge of a request still counts at that edge. A packet
+that lowers the limit does not wait for answers, so the requests already
+accepted can exceed the new limit until enough of them are answered.
 
 Tags are ``{write, slot}`` with a 7-bit line slot. A tag is not reused until
 its response has been taken. The outputs hold while ``l2_req_valid`` is high
@@ -432,6 +441,14 @@ The verdict is a stall if any of these holds:
 * in ``vlsu_eco2`` only, the access is a store, bit 8 is in force for it,
   and any older vector load is in flight, whether or not it overlaps.
 
+An op or packet reaches the range table, and P moves past it, as it leaves
+the extent stage, and at most two ops and packets wait between that stage
+and the line generator. While the generator waits, at most two more ops and
+packets pass the extent stage and P then stops, so every scalar access
+younger than the op or packet at P stalls by the first rule. The generator
+waits, for example, while a store waits for an older load's data, a line
+write for a mirror entry, or a register write is refused.
+
 The block samples P once for each check, in cycle n + 1. That one value
 serves the first test, decides which ops in the table are older than the
 access, and in ``vlsu_eco2`` selects the value of bit 8 read for the access.
@@ -445,9 +462,10 @@ An op is older than the access when its sequence number comes before
 ``sc_chk_vseq``. The block tells an access ahead of P from one behind it
 only while ``sc_chk_vseq`` lies from P - 64 to P + 63, and two rules of the
 core keep it there. The scalar pipe presents a check only while at most 63
-older ops and packets are incomplete, so that ``sc_chk_vseq`` lies at most
-63 ahead of the oldest of them. An access further ahead waits in the scalar
-pipe, because the block would take it for one behind the range table. Vector
+older ops and packets are incomplete. Every op and packet from P on is
+incomplete, so ``sc_chk_vseq`` lies at most 63 ahead of P. An access further
+ahead waits in the scalar pipe, because the block would take it for one
+behind the range table. Vector
 issue never sends an op or packet 64 or more ahead of the ``vseq`` of a
 scalar access that has not yet had a verdict that is not a stall (see
 Command port), so P is at most ``vseq`` + 64 for every check that the scalar
@@ -505,13 +523,18 @@ cycle n, in every revision:
   it is a unit-stride op without segments, had its last line request
   accepted by cycle n - 8 - ``(vl - vstart) * fields``.
 
-A scalar load never waits for an older vector load, and a vector op never
-waits for an older scalar load in the block. The core sends a vector store
-on the command port only after every older scalar access has had a verdict
-that is not a stall, and every older scalar load has received its data.
-Without the second condition, a scalar load that misses its cache could
-return the line written by the younger vector store, because the block keeps
-no record of scalar loads. Younger vector loads and packets may go ahead of a
+An op or packet counts from the cycle in which it is taken through the cycle
+of its ``vi_done`` pulse, and has completed by cycle n - 1 when that pulse
+comes by cycle n - 1.
+
+A scalar load never waits for an older vector load in the range table, and
+a vector op never waits for an older scalar load in the block. The core
+sends a vector store on the command port only after every older scalar
+access has had a verdict that is not a stall, and every older scalar load
+has received its data. It sends the store at the earliest in the cycle of
+the last such verdict. Without the condition on data, a scalar load that
+misses its cache could return the line written by the younger vector store,
+because the block keeps no record of scalar loads. Younger vector loads and packets may go ahead of a
 scalar load that is still being checked or is still waiting for its data.
 
 Overlap at 16 bytes
@@ -661,7 +684,7 @@ force is defined under Configuration packets and depends on program order
 alone. A load counts exactly as for the overlap rules. It must be older than
 the access, in flight in cycle n + 1 and still in flight at the compare in
 cycle n + 2, and the bounds above hold with such a load as a conflicting op.
-Scalar loads never stall on vector loads. ``vlsu`` and ``vlsu_eco1`` ignore
+Bit 8 never stalls a scalar load. ``vlsu`` and ``vlsu_eco1`` ignore
 the bit, and with bit 8 at 0 in every packet ``vlsu_eco2`` gives the verdicts
 of ``vlsu_eco1``.
 
@@ -747,9 +770,10 @@ written in every cycle where ``sc_sb_alloc_valid`` and ``sc_ready`` are both
 high, and emptied where ``sc_sb_free_valid`` and ``sc_ready`` are both high.
 The scalar side allocates an entry only when it is free, frees it only once
 its store is visible to any later L2 read, and sends every store to the
-mirror before it sends a younger vector op on the command port. It frees
-entries that write a common byte in the order it allocated them. An
-allocation and a free of the same entry never come in the same cycle.
+mirror before, or in the same cycle as, it sends a younger vector op or
+packet on the command port. It frees entries that write a common byte in the
+order it allocated them. An allocation and a free of the same entry never
+come in the same cycle.
 
 A vector load that reads a line which holds bytes of an older store still in
 the mirror returns that store's bytes. Where several such stores write one
@@ -811,9 +835,11 @@ force after it. It then expects sequence number 0 next, and vector issue restart
        the first cycle from m + 2 on with ``l2_idle`` high, ``sc_ready``
        rises in cycle j + 3.
 
-The scalar pipe, its store buffer and the vector unit share this reset and
-drop whatever they had outstanding with the block. The L2 does not share it,
-and may answer requests made before the reset afterwards. Those responses
+The scalar pipe, its store buffer and the vector unit, with its register
+file, share this reset and drop whatever they had outstanding with the
+block, so no ``rf_rsp_valid`` answers a request from before the reset. The
+L2 does not share it, and may answer requests made before the reset
+afterwards. Those responses
 are taken and dropped, so they never fill a slot reused after the reset.
 
 The range table is empty after the reset, but a vector line write that the
@@ -842,7 +868,7 @@ Overlap in this table is that of the revision, on lines in ``vlsu`` and on
        in force (``vlsu_eco2`` only)
      - The scalar store stalls until no older vector load is in flight
    * - Vector load, then scalar load; scalar load, then vector load
-     - Free
+     - Free, once the vector load is in the range table
    * - Scalar load, then vector store of its bytes
      - The core sends the store only after the load has its data, so the load
        returns the old value

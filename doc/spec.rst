@@ -162,8 +162,9 @@ entry of margin over the one-register case.
 
 The workload run measures the figure from the first to the last register
 write of back-to-back unit-stride load streams, in one-register and
-eight-register groups, aligned and misaligned. It divides the cycles by the
-number of registers written less one and reports
+eight-register groups, aligned and misaligned. A register counts as written
+when its last half is accepted. The run divides the cycles by the number of
+registers written less one and reports
 ``FIGURE load_cycles_per_register N``. The specification's limit is 2.0
 cycles per register.
 
@@ -208,7 +209,7 @@ whole lines in ``vlsu`` and on 16-byte chunks at the two end lines in
      - The scalar access stalls
    * - Vector load
      - Scalar load
-     - Free
+     - Free once the load is in the range table
    * - Scalar load
      - Vector load or store
      - Free
