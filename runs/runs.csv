@@ -32,3 +32,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 031,2026-12-21,9da3bfb,sign-off,0.0,0.0,3.0,0,0,9851.4,"ECO three in metal only on vlsu_lp's spares (vlsu_lp_eco3), first sign-off with --record: SIGNOFF PASS vlsu_lp_eco3 (29), every project check passes; 17 spares used (3 SDFH, 8 INV, 4 AOI22, 1 NAND2, 1 OAI21), 555 left; 30 nets rerouted on M1 to M7; frozen: 0 cells added, removed, resized or moved, 0 changes on every keep item; setup +108.9 ps, hold +3.0 ps; 39.13 mW; 30 of 30 ECO mutants killed"
 032,2026-12-21,1d95797,CI,,,,,,,"make ci alone on a clean clone with an empty HOME: passed in 1398 s (23.3 min), over the 20-minute aim; the fourth lane now runs vlsu_lp_eco3's bench (787 s) and ends at 23.3 min; the unchanged function lane took 23.1 min against 19.4 in record 028, so the machine ran about 20% slower"
 033,2026-12-21,1ff4e81,CI,,,,,,,"make ci alone on a clean clone with an empty HOME, after the T2 bench case: passed in 1315 s (21.9 min), over the 20-minute aim; function and afresh lanes both end at 21.9 min (record 032)"
+034,2026-12-21,6397789,sign-off,0.0,0.0,1.3,0,0,9637.7,"release 1.4 run of all six levels from an empty build folder with --record, 2 h 34 min: SIGNOFF PASS vlsu (27), vlsu_eco1 (28), vlsu_eco2 (28), vlsu_900 (28), vlsu_lp (29), vlsu_lp_eco3 (29), lock not applicable at the first four (no locked files beside the clone at their start) and LOCK PASS after; every project check passes; runs/signoff.csv written unchanged; all six final DEFs equal to records 029, 030 and 031"

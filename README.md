@@ -47,22 +47,16 @@ waits until the store has left the mirror and then reads the line from the L2.
 No cell is added, moved or resized, and only wires and vias of M1 to M7
 change.
 
-**Status.** Release 1.3 adds the low-power revision. Its release run
-(record 029) was one `make signoff` of all five levels from a clean checkout
-with an empty build folder and `SIGNOFF_FLAGS=--record`, and gave SIGNOFF
-PASS at `vlsu`, `vlsu_eco1`, `vlsu_eco2`, `vlsu_900` and `vlsu_lp`, with
-every project check passing and the low-power revision within its power
-goal. It wrote `runs/signoff.csv` unchanged, and its five layouts equal
-those of release 1.2 and of the low-power revision's sign-off (record 027).
-The bank figures rest on a typical-only view and are estimates.
-
-Release 1.4 is under way. The low-power revision now carries its spare cells,
-and ECO three is made on them in metal only (`vlsu_lp_eco3`). Each of the two
-gave SIGNOFF PASS on its own sign-off run, with every project check passing
-(records 030 and 031), and at the same commit the base and the grade rebuilt
-to their release layouts. The release run of 1.4, one `make signoff` of all
-six levels from a clean checkout, has not been made yet, so 1.3 is the
-current release.
+**Status.** Release 1.4 adds spare cells to the low-power revision and ECO
+three on them in metal only (`vlsu_lp_eco3`). Its release run (record 034)
+was one `make signoff` of all six levels from a clean checkout with an empty
+build folder and `SIGNOFF_FLAGS=--record`, and gave SIGNOFF PASS at `vlsu`,
+`vlsu_eco1`, `vlsu_eco2`, `vlsu_900`, `vlsu_lp` and `vlsu_lp_eco3`, with
+every project check passing and both low-power levels within their power
+goal. It wrote `runs/signoff.csv` unchanged, and its six layouts equal those
+of release 1.3 (record 029) and of the two new levels' sign-offs (records
+030 and 031). The bank figures rest on a typical-only view and are
+estimates.
 
 ## Targets and results
 
@@ -70,11 +64,11 @@ Figures of the three revisions are from the release run of 1.1 (record 020)
 and equal those of release 1.0 (record 017). Where they differ, the column
 gives base / ECO one / ECO revision. The grade's are from the release run of
 1.2 (record 022), and those of the low-power revision with its spare cells
-and of its ECO three from their sign-off runs of release 1.4 (records 030 and
-031). A run named in the last column serves every column unless the row says
-otherwise. The release run of 1.3 (record 029) signed off the first five
-levels again on the same layouts, and every figure of this table that it
-measures came out the same.
+and of its ECO three from their sign-off runs (records 030 and 031). A run
+named in the last column serves every column unless the row says otherwise.
+The release runs of 1.3 and 1.4 (records 029 and 034) signed off the levels
+again on the same layouts, and every figure of this table that they measure
+came out the same.
 
 | Target | Specification | Base / ECO one / ECO revision | 900 MHz grade | Low-power revision, `vlsu_lp` / `vlsu_lp_eco3` | Run |
 |---|---|---|---|---|---|
@@ -116,8 +110,6 @@ bank path, the power and the drop are estimates.
 
 ## Open items
 
-- The release run of 1.4, one `make signoff` of all six levels from a clean
-  checkout with `SIGNOFF_FLAGS=--record`, has not been made.
 - Bank enables whose data is unused are not fixed in the low-power revision:
   store line reads of words with no mask byte (2,481 of 3,680 reads, about
   0.7 mW) and load fills of words that no register read takes (2,923 of
@@ -215,7 +207,7 @@ layout stages.
   trial, 026 its first sign-off with the cause of the hold gap and the bank
   use, 027 its sign-off, 028 CI, 029 release 1.3, all five levels in one
   run, 030 the low-power revision with spare cells, 031 ECO three in metal
-  only, 032 CI
+  only, 032 CI, 034 release 1.4, all six levels in one run
 
 ## Releases
 
