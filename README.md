@@ -222,4 +222,5 @@ of its branch, whose build inputs equal those of its commit.
 | 1.1 | `35fbb27` | 020, at `e9d2cd6` | The final fill measured by class, with the utilization target held at the floorplan and the placed database; M8 and M9 held in the ECO levels' frozen tables, and their supply wiring compared with the level below; the ECO revision's hand-off views on its release layout (019); CI in lanes on cores of their own |
 | 1.2 | `1484f25` | 022, at `dc0cc11`, limited to `vlsu_900` | The 900 MHz grade `vlsu_900`, with its constraints, the base's pins taken exactly, a hold pad of 5 ps in its last repair, its checks, views and CI lane; the base, ECO one and the ECO revision unchanged |
 | 1.3 | `15f56a5` | 029, at `ffdb44c`, all five levels | The low-power revision `vlsu_lp` with gated bank clocks (39.0 mW against 104.2), its last repair on OpenROAD's extraction, checks, views and CI lane; `make signoff` over all five levels; the equivalence tool's targets; the four released levels unchanged |
+| 1.4 | `2db772f` | 034, at `6397789`, all six levels | 616 spare cells in 44 groups in `vlsu_lp`, and the tree stage's leaf for its gated bank pins; ECO three in metal only on those spares as `vlsu_lp_eco3`, with its bench cases, its mutant check and frozen table; `make signoff` over all six levels, `make spares` and the ECO layer check; the interface specification's seventeen gaps closed; the released levels unchanged |
 
