@@ -158,7 +158,8 @@ its time.
 `make signoff` builds every level from a clean checkout to the GDS, ECOs
 included, runs the project's checks on each (`make checks LEVEL=...`:
 floorplan, outline and chains with the final fill by class, SLVT share,
-clock report at SS, TT and FF, scan shift through every chain, the
+clock report at SS, TT and FF, shift timing at SS and FF with every scan
+input clocked through its gate, scan shift through every chain, the
 four-state reset check, at the ECO levels the supply wiring against the
 level below, for the grade and the low-power revisions their die, pins,
 banks and grid against the base's, and at `vlsu_lp_eco3` the mutants of the
