@@ -86,6 +86,10 @@ DEF before the shift hold repair and timed on placement parasitics:
 
    shift timing at FF (placement): 14820 of 14820 scan inputs timed (554 with the case analysis on scan_en), hold -30.3 ps (scan inputs -25.1) with 2420 ends under 0, setup +4335.0 ps: FAIL
 
+``make checks LEVEL=vlsu`` and ``LEVEL=vlsu_lp`` at commit ``0c92032``, on
+the same layouts, ran the check as ``shift_SS`` and ``shift_FF`` and gave the
+same lines, with every other check passing as in record 034.
+
 What is open
 ------------
 
