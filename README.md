@@ -116,9 +116,6 @@ bank path, the power and the drop are estimates.
   5,816 writes). The specification gives the cost of each fix. The first
   filled the east load column's M6 to 91% and did not route.
 - The east load column's M6 tracks are 81 to 82% used at every level.
-- CI took 23.3 and 21.9 minutes in its two timed runs (record 032), over
-  the 20 that it aims at. Its unchanged base lane ran about 20% slower than
-  in record 028, and the lane of `vlsu_lp_eco3` now ends with it.
 - ECO three's bench checks the exact f + 3 wait on two directed cases only,
   and its case of a store kept in the mirror across the sequence wrap
   (design review T2) tests one distance.
@@ -152,8 +149,10 @@ runs the flow through detailed placement with the floorplan and scan check
 the placed netlist with the RTL and the early sign-off on the placed DEF, and
 the early sign-off on each other level's synthesized netlist. It leaves out
 the mutants and coverage of the other levels, and the benches of the grade and
-the low-power revision, which the release runs cover. Run record 032 has
-its time.
+the low-power revision, which the release runs cover. Timed alone at
+release 1.4 it took 14.9 minutes (record 036). The same lanes took 23.3 and
+21.9 minutes on a slower day (record 032), so its time follows the
+machine's speed, and the function lane's mutants are its longest step.
 
 `make signoff` builds every level from a clean checkout to the GDS, ECOs
 included, runs the project's checks on each (`make checks LEVEL=...`:
@@ -217,7 +216,7 @@ layout stages.
   use, 027 its sign-off, 028 CI, 029 release 1.3, all five levels in one
   run, 030 the low-power revision with spare cells, 031 ECO three in metal
   only, 032 CI, 034 release 1.4, all six levels in one run, 035 scan shift
-  timing of every scan input
+  timing of every scan input, 036 CI
 
 ## Releases
 
