@@ -178,4 +178,5 @@ What is open
 - The open items of release 1.3 (record 029) stand: bank enables whose data
   is unused, the east load column's M6 at 81 to 82%, the bank figures as
   estimates, the DRC windows and the surviving mutant.
-- CI is over its 20-minute aim on this machine (record 032).
+- CI took 23.3 and 21.9 minutes in record 032, over its 20-minute aim.
+  Timed again after this run it took 14.9 minutes (record 036).
