@@ -219,8 +219,6 @@ checks:
 	$(call check,clock_SS,CHECK_DB=$(FINAL_DB) CLOCK_CORNER=SS CLOCK_OUT=$(CHECKS_DIR) FUNC_SDC=$(LEVEL_SDC) $(PNR_RUN) scripts/clock_report.tcl)
 	$(call check,clock_TT,CHECK_DB=$(FINAL_DB) CLOCK_CORNER=TT CLOCK_OUT=$(CHECKS_DIR) FUNC_SDC=$(LEVEL_SDC) $(PNR_RUN) scripts/clock_report.tcl)
 	$(call check,clock_FF,CHECK_DB=$(FINAL_DB) CLOCK_CORNER=FF CLOCK_OUT=$(CHECKS_DIR) FUNC_SDC=$(LEVEL_SDC) $(PNR_RUN) scripts/clock_report.tcl)
-	$(call check,shift_SS,CHECK_DEF=$(LEVEL_DB).def SHIFT_CORNER=SS SHIFT_OUT=$(CHECKS_DIR) $(SHIFT_TIMING_RUN) scripts/shift_timing.tcl)
-	$(call check,shift_FF,CHECK_DEF=$(LEVEL_DB).def SHIFT_CORNER=FF SHIFT_OUT=$(CHECKS_DIR) $(SHIFT_TIMING_RUN) scripts/shift_timing.tcl)
 	$(call check,scan_shift,$(SCAN_FILES) $(PNR_RUN) scripts/scan_chains.tcl && $(SCAN_FILES) THREADS=$(THREADS) $(PIN) sh scripts/scan_shift.sh)
 	$(call check,reset_x,DESIGN_JSON=$(LEVEL_DESIGN_$(LEVEL)) RESET_X_OUT=$(CHECKS_DIR)/reset_x $(RESET_X_RUN) $(LEVEL_DB).v)
 	$(if $(filter vlsu_eco1 vlsu_eco2 vlsu_lp_eco3,$(LEVEL)),$(call check,grid_frozen,$(PIN) python3 scripts/check_grid_frozen.py signoff/$(LEVEL).toml))

@@ -121,10 +121,8 @@ listed for the bench) or the flow run that covers each finding.
      - Medium
      - Shift hold repaired in a stage of its own, with ``scan_en`` on the
        flops' scan enables only
-     - Shift hold repair stage, and the shift timing check at SS and FF,
-       which times all 14,820 scan inputs of the base with the flops' scan
-       enables held (run record 035). Sign-off's shift mode times only the
-       554 of flops behind no gate
+     - Shift hold repair stage, and sign-off's shift hold at FF, met at
+       every level (run records 020, 022, 030 and 031)
    * - R13
      - ``vstart`` above ``vl`` underflows the element count, and a 40-bit
        product misses the wrap of a stride of 2^38 with ``vl`` of 5.

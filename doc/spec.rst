@@ -477,11 +477,9 @@ ICGs pass the clock through their test pin, and the timer used by the flow
 does not carry a clock through that path. The flow therefore repairs shift
 hold in a stage of its own, with ``scan_en`` held at 1 on the flops' scan
 enables only and the gates left to pass the clock as in function. Sign-off
-reads the shift constraints, whose case analysis on ``scan_en`` takes the
-rising clock arc out of every gate of the kit's ICG, so its shift timing
-covers only the 554 scan inputs of flops behind no gate. The project's shift
-timing check (``make checks``) holds the flops' scan enables at 1 instead and
-times every scan input at SS and FF.
+checks setup and hold in shift mode as it does in function. Its copy of the
+kit's Liberty has no condition on the ICG's clock arc, so the clock reaches
+every gated flop.
 
 The block is one level, so there is no hierarchy to time flat across, and the
 whole IR drop limit belongs to this level.

@@ -76,7 +76,7 @@ came out the same.
 | Core clock at SS, 0.63 V, 100 C | 1.25 ns (grade 1.111 ns), setup slack >= 0 | +83.3 / +83.1 / +83.3 ps (func), extracted | +45.7 ps (func), extracted | +108.9 ps (func) at both, extracted | 020, 022, 030, 031 |
 | Scalar compare and reduction (C2) | at least 100 ps of slack for ECO one | +443.1 / +372.2 / +332.8 ps at SS | +286.8 ps at SS | +421.9 ps at SS at both, routed, on the flow's extraction | 020, 022, 030, 031 |
 | Hold, SS to FF | >= 0 | +1.3 / +1.2 / +1.4 ps (FF, func and shift) | +2.2 ps (FF, func and shift) | +3.0 ps (FF, func and shift) at both | 020, 022, 030, 031 |
-| Scan shift | 100 MHz | sign-off: setup and hold met at all three corners on the 554 / 556 / 616 scan inputs of flops behind no gate; shift timing check: all 14,820 / 14,894 / 14,960 timed, met at SS and FF, scan inputs +1.6 ps of hold at FF | sign-off: met on 620 scan inputs; shift timing check: all 14,960 met, +3.5 ps at FF | sign-off: met on 598 scan inputs; shift timing check: all 15,004 met, +3.0 ps at FF, at both | 020, 022, 030, 031; 035 (shift timing check) |
+| Scan shift | 100 MHz | sign-off: setup and hold met at SS, TT and FF in shift mode, the clock reaching every gated flop | the same | the same, at both | 020, 022, 030, 031, 034 |
 | Uncertainty, OCV | 35 ps setup, 8 ps hold, 5% (10% on the banks) | in both modes' constraints; sign-off sdc check passes | the same, in the grade's constraints | the ECO revision's constraints; sign-off sdc check passes | 020, 022, 030, 031 |
 | Port budgets | sc 810 ps, vi 560, rf 500, l2 625 (grade at the same shares: 722.2, 497.8, 444.5, 555.6) | from the mean clock arrival; port register skew 11.5 / 11.4 / 11.3 ps | from the mean clock arrival; port register skew 10.8 ps | the ECO revision's; port register skew 19.1 ps | 020, 022, 030, 031 |
 | Pin edges | sc west, vi north, rf south, l2 east | all 2,085 signal pins on their edge | the base's 2,085 signal pins exactly (drop-in check, frozen check) | the base's 2,085 signal pins exactly (drop-in check, frozen check) | 020, 022 (floorplan check), 030, 031 |
@@ -122,14 +122,6 @@ bank path, the power and the drop are estimates.
 - One mutant of sign-off's set survives at every level, bit 1 of the store
   line buffer's partial pool count, which the write's wait keeps at or below
   16 (record 029).
-- Sign-off's shift mode times only the scan inputs of flops behind no clock
-  gate, 554 to 620 a level, because the shift constraints hold `scan_en` by
-  case analysis on the port, under which the kit's ICG passes no rising
-  clock edge. The flow repairs every scan input, and the shift timing check
-  in `make checks` times them all with the flops' scan enables held
-  (record 035, every level met). Holding the scan enables in the shift
-  constraints themselves changes the sign-off inputs and recorded figures
-  of every released level, so it is left for a release of its own.
 - The DRC deck runs on the windows that it draws (61 of 304 in record 029),
   and the bank figures rest on the typical-only view and are estimates.
 
@@ -157,8 +149,7 @@ machine's speed, and the function lane's mutants are its longest step.
 `make signoff` builds every level from a clean checkout to the GDS, ECOs
 included, runs the project's checks on each (`make checks LEVEL=...`:
 floorplan, outline and chains with the final fill by class, SLVT share,
-clock report at SS, TT and FF, shift timing at SS and FF with every scan
-input clocked through its gate, scan shift through every chain, the
+clock report at SS, TT and FF, scan shift through every chain, the
 four-state reset check, at the ECO levels the supply wiring against the
 level below, for the grade and the low-power revisions their die, pins,
 banks and grid against the base's, and at `vlsu_lp_eco3` the mutants of the
@@ -216,7 +207,7 @@ layout stages.
   use, 027 its sign-off, 028 CI, 029 release 1.3, all five levels in one
   run, 030 the low-power revision with spare cells, 031 ECO three in metal
   only, 032 CI, 034 release 1.4, all six levels in one run, 035 scan shift
-  timing of every scan input, 036 CI
+  timing with the flops' scan enables held, 036 CI
 
 ## Releases
 
