@@ -22,9 +22,6 @@ ROUTE_OVERFLOW = awk '/Final congestion report/ { table = 1 } table && /^Total/ 
 # layout picture: laypnr draws none, so openroad reads the DEF
 IMAGE_RUN = QT_QPA_PLATFORM=offscreen $(PIN) openroad -no_init -threads $(THREADS) -exit
 
-# scan shift timing of a final DEF in openroad, the timer that sign-off uses
-SHIFT_TIMING_RUN = $(PIN) openroad -no_init -threads $(THREADS) -exit
-
 # equivalence of the placed netlist with the RTL: gatesyn's reference, then eqcheck, in
 # build/equivalence
 EQUIVALENCE_RUN = RTL_FILES="$(RTL_FILES)" EQ_WORK=build/equivalence THREADS=$(THREADS) $(PIN) tclsh tools/eqcheck.tcl
