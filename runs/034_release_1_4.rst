@@ -170,11 +170,11 @@ layouts that records 030 and 031 signed off.
 What is open
 ------------
 
-- Sign-off's shift mode covers only the scan inputs of flops behind no clock
-  gate (554 to 620 a level), because the shift constraints hold ``scan_en``
-  by case analysis on the port and the kit's ICG then passes no rising
-  clock edge. The flow repairs every scan input, and record 035 times them
-  all on these six layouts.
+- An earlier text of this list said that sign-off's shift mode covers only
+  the scan inputs of flops behind no clock gate. That is false: sign-off's
+  own copy of the kit's Liberty lets the clock through every gate in shift,
+  so its shift checks above cover every scan input (record 035, its
+  correction).
 - The open items of release 1.3 (record 029) stand: bank enables whose data
   is unused, the east load column's M6 at 81 to 82%, the bank figures as
   estimates, the DRC windows and the surviving mutant.

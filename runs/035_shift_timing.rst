@@ -100,3 +100,31 @@ it changes the constraints of every released level and the figures that
 sign-off records for them (``timed_endpoints`` at least), so it needs a
 release of its own. Until then this check stands in, and it runs only in
 ``make checks``, not in CI.
+
+Correction
+----------
+
+The premise above is wrong for sign-off. The counts of 554 to 620 came from
+openroad reading the kit's Liberty as it ships, through the flow's own view
+setup, which is what ``scripts/shift_timing.tcl`` did. The sign-off command
+times with its own copy of the kit's sequential Liberty, in which the
+condition ``(ENA) + (!ENA * SE)`` on the ICG's CLK to GCLK falling arc is
+removed. The case analysis on ``scan_en`` then leaves the rising arc in
+place, and the clock reaches every gated flop in shift.
+
+Record 017 already showed it. Its table of sign-off's worst shift hold ends
+at FF, read from sign-off's own shift timing, lists paths whose flops sit
+behind clock gates:
+
+.. code-block:: text
+
+   1.6  u_rf_if.g_response[3].response_value[287]$_DFF_P_/QN -> u_rf_if.g_response[2].response_value[287]$_DFF_P_/SI
+   2.0  u_store_buf.g_store.g_pool[9].value[63]$_DFF_P_/QN   -> u_store_buf.g_store.g_pool[6].value[63]$_DFF_P_/SI
+
+The shift constraints have not changed since. Sign-off's shift checks
+therefore cover every scan input at every level, and this check repeated
+one of them. It has been taken out of ``make checks`` and the tree at
+``8c3edb6`` and ``80b8723``. The figures above stand as openroad's on those
+layouts with the SE pins held, and no sign-off figure changes. The
+integration notes keep the advice to hold the flops' SE pins at 1, which
+is right for a timer that reads the kit's Liberty unchanged.

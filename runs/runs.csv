@@ -33,5 +33,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 032,2026-12-21,1d95797,CI,,,,,,,"make ci alone on a clean clone with an empty HOME: passed in 1398 s (23.3 min), over the 20-minute aim; the fourth lane now runs vlsu_lp_eco3's bench (787 s) and ends at 23.3 min; the unchanged function lane took 23.1 min against 19.4 in record 028, so the machine ran about 20% slower"
 033,2026-12-21,1ff4e81,CI,,,,,,,"make ci alone on a clean clone with an empty HOME, after the T2 bench case: passed in 1315 s (21.9 min), over the 20-minute aim; function and afresh lanes both end at 21.9 min (record 032)"
 034,2026-12-21,6397789,sign-off,0.0,0.0,1.3,0,0,9637.7,"release 1.4 run of all six levels from an empty build folder with --record, 2 h 34 min: SIGNOFF PASS vlsu (27), vlsu_eco1 (28), vlsu_eco2 (28), vlsu_900 (28), vlsu_lp (29), vlsu_lp_eco3 (29), lock not applicable at the first four (no locked files beside the clone at their start) and LOCK PASS after; every project check passes; runs/signoff.csv written unchanged; all six final DEFs equal to records 029, 030 and 031"
-035,2026-12-22,bf9bc60,sign-off,,,1.3,,,,"scan shift timing check (scripts/shift_timing.tcl) on release 1.4's six final DEFs in openroad at SS and FF, every scan flop's SE held at 1 instead of the case analysis on scan_en: all 14,820 to 15,004 scan inputs timed (sign-off's shift mode times 554 to 620), hold +1.2 to +3.0 ps at FF and scan inputs +1.6 to +3.5 ps, setup over 3.6 ns; fails on the base's clock tree stage before the shift hold repair (-30.3 ps, 2,420 ends)"
+035,2026-12-22,bf9bc60,sign-off,,,1.3,,,,"scan shift timing check (scripts/shift_timing.tcl) on release 1.4's six final DEFs in openroad at SS and FF, every scan flop's SE held at 1 instead of the case analysis on scan_en: all 14,820 to 15,004 scan inputs timed (554 to 620 with the kit's Liberty as it ships; sign-off's own Liberty copy clocks every gated flop, so the check repeated sign-off's and was removed, see the record's correction), hold +1.2 to +3.0 ps at FF and scan inputs +1.6 to +3.5 ps, setup over 3.6 ns; fails on the base's clock tree stage before the shift hold repair (-30.3 ps, 2,420 ends)"
 036,2026-12-22,601e714,CI,,,,,,,"make ci alone on a clean clone with an empty HOME at release 1.4: passed in 897 s (14.9 min), within the 20-minute aim; lanes unchanged since record 032, each about 36% faster; function lane last at 14.9 min, afresh at 14.1"
